@@ -34,6 +34,11 @@ The three clocks are asynchronous to each other. In the shift mode one
 be held for the minimum time of the interface document while its clock runs.
 The resets may be released in any order.
 
+In the shift mode the register port's crossings keep the bounds that they
+have in functional use and have no hold check, because each destination is a
+synchronizer or a register that is loaded only after a synchronized handshake,
+and because with ``scan_en`` high no flop samples its data input.
+
 3. Bring-up
 ===========
 
@@ -44,6 +49,8 @@ first epoch uses the values present when the sweep ends, and later writes of
 
 The record source must stamp each record's epoch bit from ``md_epoch`` and
 keep its latency from that stamp to the port within ``GRACE`` - 24 cycles.
+``md_epoch`` is undefined until the core reset has acted and is 0 once the
+sweep ends, so a record stamped earlier can be counted in ``LATE_COUNT``.
 The export receiver may stall ``ex_ready`` for any time. A stall that outlasts
 an epoch stretches the next epoch and raises ``OVERRUN_COUNT``, so the
 receiver should drain one export well within the shortest epoch of 4,096

@@ -74,3 +74,35 @@ set_input_delay  {*}$fabric_clock -max 3000 [get_ports -filter "direction == inp
 set_input_delay  {*}$fabric_clock -min    0 [get_ports -filter "direction == input"  pt_*]
 set_output_delay {*}$fabric_clock -max 3000 [get_ports -filter "direction == output" pt_*]
 set_output_delay {*}$fabric_clock -min    0 [get_ports -filter "direction == output" pt_*]
+
+# ----------------------------------------------------------------------------
+# Register port crossings
+# ----------------------------------------------------------------------------
+
+# The register port's crossings are the same wires as in functional use, where
+# reg_clk and core_clk are asynchronous. In shift the tester clocks both trees
+# from one source, and the reg_clk tree reaches its flops about 200 ps before
+# the core_clk tree, so a hold check across them would ask for delay that the
+# crossing does not need: each destination is either a synchronizer's first
+# stage or a register that is loaded only after the synchronized request or
+# acknowledge, and with scan enable high no flop samples its D pin at all. So
+# each crossing keeps the functional mode's exceptions, bounded to one shift
+# period with no hold check.
+
+# The request level crosses into core_clk through a two-flop synchronizer.
+set_max_delay  10000 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_pins u_regs.u_request_sync.first_stage*/D]
+set_false_path -hold                       -from [get_clocks reg_clk] -to [get_pins u_regs.u_request_sync.first_stage*/D]
+
+# The acknowledge level crosses into reg_clk through a two-flop synchronizer.
+set_max_delay  10000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_pins u_csr_port.u_acknowledge_sync.first_stage*/D]
+set_false_path -hold                       -from [get_clocks core_clk] -to [get_pins u_csr_port.u_acknowledge_sync.first_stage*/D]
+
+# Write, address and data are held while the request is high and are used in
+# core_clk only after the synchronized request.
+set_max_delay  10000 -ignore_clock_latency -from [get_cells u_csr_port.request_*] -to [get_clocks core_clk]
+set_false_path -hold                       -from [get_cells u_csr_port.request_*] -to [get_clocks core_clk]
+
+# The read data register is loaded when the acknowledge rises and is sampled
+# in reg_clk only after the synchronized acknowledge.
+set_max_delay  10000 -ignore_clock_latency -from [get_cells u_regs.acknowledge_data*] -to [get_clocks reg_clk]
+set_false_path -hold                       -from [get_cells u_regs.acknowledge_data*] -to [get_clocks reg_clk]

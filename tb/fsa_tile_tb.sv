@@ -1193,8 +1193,10 @@ module fsa_tile_tb;
 
     watchdog_ns = 20000.0;
     ready_mode  = READY_HIGH;
-    source_mode = SOURCE_SPREAD;
     start_tile(32'h0000_A501);
+
+    // md_epoch is defined only after the sweep, so stamped records start then
+    source_mode = SOURCE_SPREAD;
 
     measuring = 1'b1;
     wait_flips(3);
@@ -1696,8 +1698,10 @@ module fsa_tile_tb;
     watchdog_ns = 16000.0;
     ready_mode  = READY_RANDOM;
     ready_percent = 50;
-    source_mode = SOURCE_SPREAD;
     start_tile(32'h0000_1101);
+
+    // md_epoch is defined only after the sweep, so stamped records start then
+    source_mode = SOURCE_SPREAD;
 
     wait_flips(1);
     flip_one = last_flip_cycle;

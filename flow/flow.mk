@@ -107,12 +107,18 @@ $(RESULTS_DIR)/5_2_route.odb: $(RESULTS_DIR)/5_1_grt.odb $(FLOW_DIR)/scripts/dro
 	$(OPENROAD) $(FLOW_DIR)/scripts/droute.tcl > $(LOGS_DIR)/5_2_route.log 2>&1 \
 		|| { tail -20 $(LOGS_DIR)/5_2_route.log; exit 1; }
 
-# The last repairs run on extracted parasitics of the routed tile. The stage
-# is kept out of the chain to GDS because its detailed route assigns tracks to
-# every net again on the routed tile and does not converge (run r09).
+# Threshold swaps on extracted parasitics of the routed tile keep every wire.
+.PHONY: swap
+swap: $(RESULTS_DIR)/5_3_swap.odb
+
+$(RESULTS_DIR)/5_3_swap.odb: $(RESULTS_DIR)/5_2_route.odb $(FLOW_DIR)/scripts/swap.tcl $(FLOW_SCAN_SDC) $(COMMON)
+	$(OPENROAD_CORNERS) $(FLOW_DIR)/scripts/swap.tcl > $(LOGS_DIR)/5_3_swap.log 2>&1 \
+		|| { tail -20 $(LOGS_DIR)/5_3_swap.log; exit 1; }
+
+# Transition and hold repair with an incremental detailed route.
 eco: $(RESULTS_DIR)/5_route.odb
 
-$(RESULTS_DIR)/5_route.odb: $(RESULTS_DIR)/5_2_route.odb $(FLOW_DIR)/scripts/eco.tcl $(FLOW_SCAN_SDC) $(COMMON)
+$(RESULTS_DIR)/5_route.odb: $(RESULTS_DIR)/5_3_swap.odb $(FLOW_DIR)/scripts/eco.tcl $(FLOW_SCAN_SDC) $(COMMON)
 	$(OPENROAD_CORNERS) $(FLOW_DIR)/scripts/eco.tcl > $(LOGS_DIR)/5_3_eco.log 2>&1 \
 		|| { tail -20 $(LOGS_DIR)/5_3_eco.log; exit 1; }
 
@@ -140,7 +146,7 @@ STREAM_GDS   := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220
 .PHONY: final
 final: $(RESULTS_DIR)/6_final.gds
 
-$(RESULTS_DIR)/6_final.odb $(RESULTS_DIR)/6_final.def &: $(RESULTS_DIR)/5_2_route.odb \
+$(RESULTS_DIR)/6_final.odb $(RESULTS_DIR)/6_final.def &: $(RESULTS_DIR)/5_3_swap.odb \
 		$(FLOW_DIR)/scripts/final.tcl $(COMMON)
 	$(OPENROAD) $(FLOW_DIR)/scripts/final.tcl > $(LOGS_DIR)/6_final.log 2>&1 \
 		|| { tail -20 $(LOGS_DIR)/6_final.log; exit 1; }

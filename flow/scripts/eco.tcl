@@ -1,10 +1,10 @@
 # ============================================================================
-# eco.tcl : timing repair on the routed tile
+# eco.tcl : timing and transition repair on the routed tile
 # ============================================================================
 
 source [file dirname [info script]]/common.tcl
 
-read_db $results_dir/5_2_route.odb
+read_db $results_dir/5_3_swap.odb
 set ::clock_tree_built 1
 read_constraints
 read_scan_constraints
@@ -27,32 +27,39 @@ proc read_extracted { name } {
   }
 }
 
-read_extracted 5_2_route
+# The swap stage changed no wire, so its extraction still holds.
+foreach corner $corner_names {
+  read_spef -corner $corner $results_dir/5_2_route.spef
+}
 report_clock_slack $reports_dir/5_3_eco_before.rpt
 report_check_types -max_slew -max_capacitance -violators > $reports_dir/5_3_eco_before_electrical.rpt
 
 # ----------------------------------------------------------------------------
-# Repair and incremental route
+# Transition repair and incremental route
 # ----------------------------------------------------------------------------
 # New and resized cells are legalized with every other instance locked, and
-# each net whose pins changed loses its wires, so that the router redraws only
-# those.
-set block  [ord::get_db_block]
+# each net whose pins changed loses its wires, so that the router redraws
+# only those.
+set block [ord::get_db_block]
+proc base_master { inst } {
+  regsub {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] {} base
+  return $base
+}
+
 set before [dict create]
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  dict set before [$inst getName] [base_master $inst]
 }
 
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 5
+repair_timing -setup -setup_margin 5 -sequence vt_swap
 repair_timing -hold -hold_margin 5
 
 set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if { [dict exists $before $name]
-       && [lindex [dict get $before $name] 0] == [[$inst getMaster] getName] } {
+  if { [dict exists $before $name] && [dict get $before $name] == [base_master $inst] } {
     if { [$inst getPlacementStatus] == "PLACED" } {
       $inst setPlacementStatus LOCKED
     }
@@ -85,31 +92,9 @@ foreach net [dict values $nets] {
 }
 puts "eco: [llength $changed] new or resized cells, [dict size $nets] nets rerouted"
 global_route -end_incremental -congestion_report_file $reports_dir/5_3_eco_overflow.rpt
+write_db $results_dir/5_3_eco_placed.odb
 
-# On a routed tile the router can stop on a pin without an access point
-# (DRT-1231) on a net that the repair did not touch. The wires of every signal
-# net are then destroyed and the whole tile is routed again on the guides.
-proc eco_detailed_route {} {
-  set args [list -output_drc $::reports_dir/5_3_eco_drc.rpt -verbose 1]
-  if { ![catch { detailed_route {*}$args } msg] } {
-    return
-  }
-  puts "eco: detailed_route stopped ($msg); routing every signal net again"
-  set destroyed 0
-  foreach net [[ord::get_db_block] getNets] {
-    if { [$net getSigType] in {POWER GROUND} || [$net isSpecial] } {
-      continue
-    }
-    set wire [$net getWire]
-    if { $wire != "NULL" } {
-      odb::dbWire_destroy $wire
-      incr destroyed
-    }
-  }
-  puts "eco: $destroyed wires destroyed"
-  detailed_route {*}$args
-}
-eco_detailed_route
+detailed_route -output_drc $reports_dir/5_3_eco_drc.rpt -verbose 1
 check_placement -verbose
 check_antennas -report_file $reports_dir/5_3_eco_antennas.rpt
 

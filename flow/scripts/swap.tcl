@@ -1,0 +1,130 @@
+# ============================================================================
+# swap.tcl : threshold swaps on the routed tile
+# ============================================================================
+
+source [file dirname [info script]]/common.tcl
+
+read_db $results_dir/5_2_route.odb
+set ::clock_tree_built 1
+read_constraints
+read_scan_constraints
+check_constraints
+time_shift_paths
+source $platform_dir/setRC.tcl
+
+# ----------------------------------------------------------------------------
+# Extracted parasitics
+# ----------------------------------------------------------------------------
+# The kit has one set of extraction rules. The SPEF is read for each corner,
+# because a single read leaves the fast corner on the slow one's values.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $results_dir/5_2_route.spef
+foreach corner $corner_names {
+  read_spef -corner $corner $results_dir/5_2_route.spef
+}
+report_clock_slack $reports_dir/5_3_swap_before.rpt
+
+# ----------------------------------------------------------------------------
+# Clock drivers
+# ----------------------------------------------------------------------------
+# The L, R and SL views of a cell differ only in their implant layers, so a
+# swap keeps every pin and wire and needs no routing. A clock net whose sinks
+# see more than 85 ps at the slow corner (about 55 ps at typical) gets an SLVT
+# driver. The swaps are undone if they cost hold slack at either corner.
+proc faster_master { inst } {
+  set name [[$inst getMaster] getName]
+  if { ![regsub {_ASAP7_75t_[LR]$} $name _ASAP7_75t_SL faster] } {
+    return NULL
+  }
+  return [[ord::get_db] findMaster $faster]
+}
+
+proc worst_hold {} {
+  set worst {}
+  foreach corner $::corner_names {
+    foreach clock {core_clk fabric_clk reg_clk} {
+      lappend worst [get_property [find_timing_paths -corner $corner -path_group $clock -path_delay min] slack]
+    }
+  }
+  return [tcl::mathfunc::min {*}$worst]
+}
+
+set block [ord::get_db_block]
+set hold_before [worst_hold]
+set swaps {}
+foreach net [$block getNets] {
+  if { [$net getSigType] != "CLOCK" } {
+    continue
+  }
+  set worst 0
+  set driver NULL
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set driver [$iterm getInst]
+    } elseif { [$iterm isInputSignal] } {
+      set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+  }
+  if { $driver == "NULL" || $worst <= 85 } {
+    continue
+  }
+  set master [faster_master $driver]
+  if { $master != "NULL" } {
+    lappend swaps $driver [$driver getMaster]
+    $driver swapMaster $master
+  }
+}
+set hold_after [worst_hold]
+puts [format "swap: %d clock drivers to SLVT, worst hold %.1f ps before, %.1f ps after" \
+  [expr {[llength $swaps] / 2}] $hold_before $hold_after]
+if { $hold_after < min(0, $hold_before) - 0.05 } {
+  foreach {inst master} $swaps {
+    $inst swapMaster $master
+  }
+  puts "swap: clock driver swaps undone"
+}
+
+# ----------------------------------------------------------------------------
+# Setup
+# ----------------------------------------------------------------------------
+# The resizer reports each swap to the global router, which needs an
+# incremental session. Only guides change, and no wire.
+set_routing_layers -signal M2-M7 -clock M6-M7
+# The swap move can also size a cell up, which no wire fits, so any master
+# other than a threshold variant of the old one is put back.
+proc base_master { master } {
+  regsub {_ASAP7_75t_(L|R|SL)$} [$master getName] {} base
+  return $base
+}
+
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [$inst getMaster]
+}
+global_route -start_incremental
+repair_timing -setup -setup_margin 5 -sequence vt_swap
+global_route -end_incremental
+set restored 0
+foreach inst [$block getInsts] {
+  set master [dict get $masters [$inst getName]]
+  if { [base_master $master] != [base_master [$inst getMaster]] } {
+    puts "swap: [$inst getName] back from [[$inst getMaster] getName] to [$master getName]"
+    $inst swapMaster $master
+    incr restored
+  }
+}
+puts "swap: $restored resized cells put back"
+
+# ----------------------------------------------------------------------------
+# Checks and reports
+# ----------------------------------------------------------------------------
+check_placement -verbose
+check_supplies
+check_macros
+write_stage 5_3_swap
+
+report_clock_slack $reports_dir/5_3_swap.rpt
+report_check_types -max_slew -max_capacitance -violators > $reports_dir/5_3_swap_electrical.rpt
+report_checks -path_delay max -group_path_count 3 > $reports_dir/5_3_swap_paths.rpt

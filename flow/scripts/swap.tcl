@@ -89,33 +89,40 @@ if { $hold_after < min(0, $hold_before) - 0.05 } {
 # ----------------------------------------------------------------------------
 # Setup
 # ----------------------------------------------------------------------------
-# The resizer reports each swap to the global router, which needs an
-# incremental session. Only guides change, and no wire.
-set_routing_layers -signal M2-M7 -clock M6-M7
-# The swap move can also size a cell up, which no wire fits, so any master
-# other than a threshold variant of the old one is put back.
-proc base_master { master } {
-  regsub {_ASAP7_75t_(L|R|SL)$} [$master getName] {} base
-  return $base
+# Every cell on a path that misses setup at the slow corner by less than
+# the margin gets its SLVT view, round by round. The resizer is not used,
+# because its global-route session destroys the wires of every net that it
+# touches.
+proc setup_swaps { margin rounds } {
+  set total 0
+  for { set round 0 } { $round < $rounds } { incr round } {
+    set count 0
+    foreach path [find_timing_paths -corner slow -path_delay max -group_path_count 10000 \
+                    -endpoint_path_count 1 -slack_max $margin] {
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if { [$pin is_top_level_port] || [sta::pin_direction $pin] != "output" } {
+          continue
+        }
+        set inst   [[sta::sta_to_db_pin $pin] getInst]
+        set master [faster_master $inst]
+        if { $master != "NULL" } {
+          $inst swapMaster $master
+          incr count
+        }
+      }
+    }
+    puts "swap: setup round $round, $count cells to SLVT"
+    incr total $count
+    if { $count == 0 } {
+      break
+    }
+  }
+  return $total
 }
 
-set masters [dict create]
-foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [$inst getMaster]
-}
-global_route -start_incremental
-repair_timing -setup -setup_margin 5 -sequence vt_swap
-global_route -end_incremental
-set restored 0
-foreach inst [$block getInsts] {
-  set master [dict get $masters [$inst getName]]
-  if { [base_master $master] != [base_master [$inst getMaster]] } {
-    puts "swap: [$inst getName] back from [[$inst getMaster] getName] to [$master getName]"
-    $inst swapMaster $master
-    incr restored
-  }
-}
-puts "swap: $restored resized cells put back"
+set setup_swapped [setup_swaps 5 4]
+puts "swap: $setup_swapped cells to SLVT for setup, worst hold [format %.1f [worst_hold]] ps"
 
 # ----------------------------------------------------------------------------
 # Checks and reports

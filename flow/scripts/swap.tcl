@@ -51,6 +51,10 @@ proc worst_hold {} {
 }
 
 set block [ord::get_db_block]
+set original [dict create]
+foreach inst [$block getInsts] {
+  dict set original [$inst getName] [[$inst getMaster] getName]
+}
 set hold_before [worst_hold]
 set swaps {}
 foreach net [$block getNets] {
@@ -130,7 +134,23 @@ puts "swap: $setup_swapped cells to SLVT for setup, worst hold [format %.1f [wor
 check_placement -verbose
 check_supplies
 check_macros
-write_stage 5_3_swap
+
+# Extraction rewrites every wire of the session's database in its own order,
+# and the GDS stream then loses short pieces of them, so the swaps are made
+# on a fresh copy of the routed database.
+set routed [odb::dbDatabase_create]
+odb::read_db $routed $results_dir/5_2_route.odb
+set routed_block [[$routed getChip] getBlock]
+set count 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if { $master != [dict get $original [$inst getName]] } {
+    [$routed_block findInst [$inst getName]] swapMaster [$routed findMaster $master]
+    incr count
+  }
+}
+puts "swap: $count masters changed in the routed database"
+odb::write_db $routed $results_dir/5_3_swap.odb
 
 report_clock_slack $reports_dir/5_3_swap.rpt
 report_check_types -max_slew -max_capacitance -violators > $reports_dir/5_3_swap_electrical.rpt

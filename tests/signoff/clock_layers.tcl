@@ -106,10 +106,17 @@ proc guides_away { net boxes } {
 set unrouted 0
 set guided   0
 set failures 0
+set dangling 0
 set totals   [dict create upper 0.0 lower 0.0 guides_away 0]
 foreach net $trunk_nets {
   set wire  [$net getWire]
   set boxes [pin_boxes $net $reach]
+
+  # A buffer left by the tree builder with no load has nothing to route.
+  if { [llength $boxes] < 2 } {
+    incr dangling
+    continue
+  }
   if { $wire == "NULL" } {
     incr unrouted
     if { [llength [$net getGuides]] } {
@@ -154,6 +161,9 @@ foreach net $trunk_nets {
 if { $guided } {
   puts [format "INFO  %d nets above the leaves have global-route guides only, %d guides below M6 away from pins" \
     $guided [dict get $totals guides_away]]
+}
+if { $dangling } {
+  puts [format "INFO  %d clock nets have a driver and no load" $dangling]
 }
 if { $unrouted } {
   error "clock_layers: $unrouted of [llength $trunk_nets] clock nets above the leaves have no wire"

@@ -1195,8 +1195,10 @@ module fsa_tile_tb;
     ready_mode  = READY_HIGH;
     start_tile(32'h0000_A501);
 
-    // md_epoch is defined only after the sweep, so stamped records start then
+    // md_epoch is defined only after the sweep, so stamped records start then,
+    // and the rate is measured from the first cycle that offers one
     source_mode = SOURCE_SPREAD;
+    wait_core(1);
 
     measuring = 1'b1;
     wait_flips(3);

@@ -176,7 +176,10 @@ reasonable length, or are checked elsewhere:
 - ``STATUS.draining`` lasts fewer cycles than a register access and is not
   sampled.
 - Reset from an all-ones or random start state (R3) is covered by the gate
-  simulation, which repeats every run above from such starts.
+  simulation, which repeats every run above from such starts. ``md_epoch`` is
+  undefined until the core reset has acted, so the workload and stall tests
+  offer stamped records only after the sweep. Before that rule, 30 of 200
+  random starts of an RTL run counted one record as late.
 - The scan ports are held inactive.
 
 6. Implementation checks

@@ -30,4 +30,5 @@ and the router's violations in the DRC column.
    r07   9e1f3f0   clock tree            3.9        0.0         -18.0   0 (GR)      .     10,057
    r08   75b07e4   global route          -10.2      -35.8       -46.6   0           .     .
    r09   70dd54b   GDS, sign-off         -20.6      -180        -114.4  0           0     10,227
+   r10a  e37da31   swap stage, sign-off  +8.1       0           +1.8    0           0     10,227
    ===== ========= ===================== ========== =========== ======= =========== ===== ============

@@ -12,50 +12,50 @@ the slow corner), with eight 256x128 SRAMs.
 
 ## Status
 
-The tile is **not signed off**. The figures below come from run r09 in
+The tile is **not signed off**. The figures below come from run r10a in
 `runs/`: the r07 placement and clock tree of commit 2240ba7, the r08 global
-route, the detailed route, fill and GDS, and one whole `signoff run` of that
-GDS in both modes. The ECO stage on extracted parasitics is out of the chain
-to GDS because its detailed route did not converge (r09, section 3), so the
-repairs that it made were not kept. Every SRAM delay rests on the kit's
-typical-only view with a 10 % derate, so all slack figures are estimates.
-The misses of the sign-off run stand in `signoff/pending`.
+route, the r09 detailed route, the swap stage (threshold swaps that keep
+every wire), fill and GDS, and one whole `signoff run` of that GDS in both
+modes. Timing, routing, DRC, LVS, the drop and the gate simulations pass;
+transitions, clock slew at the typical corner and three own checks do not.
+The ECO stage that buffers the slow nets is out of the chain to GDS, because
+its detailed route has not yet finished (r10a, section 5). Every SRAM delay
+rests on the kit's typical-only view with a 10 % derate, so all slack and
+power figures are estimates. The misses stand in `signoff/pending`.
 
-The table gives each target with its figure from the sign-off run of r09
+The table gives each target with its figure from the sign-off run of r10a
 unless another run is named.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup at SS, func (OCV, aging, uncertainty) | met | -20.6 ps on 22 `fabric_clk` pass-through endpoints; TT +121.6 ps, FF +178.6 ps | r09 |
-| hold, func | met | +19.7 ps SS, +11.3 ps TT, +1.8 ps FF | r09 |
-| hold, shift | met | -114.4 ps SS, -88.0 ps TT, -83.2 ps FF (91 to 96 endpoints) | r09 |
-| setup, shift | met | +4,184 ps SS | r09 |
-| transition, data and clock | 90 ps and 60 ps | 611 data pins over at SS (worst 392 ps); 3 register clock pins at 67.2 ps at TT | r09 |
-| detailed-route violations | 0 | 0 after 28 iterations; DRC deck 0 | r09 |
-| signal routing layers | M1 to M7, M8 and M9 supply | M2 to M7; M8 and M9 without signal wire | r09 |
-| clock nets above the leaves on M6 and M7 | only | 95 of 556 nets have wire below M6 away from pins (own check) | r09 |
-| static IR drop | 3 % per rail | VDD 1.48 %, VSS 2.96 % | r09 |
-| power at the workload (estimate, SRAM at typical) | . | 70.7 mW, 44.9 mW of it in the SRAMs | r09 |
-| SLVT share of cells | at most 28 % | 1.56 % (1,236 of 79,113) | r09 |
-| outline | rectangle 1.4:1, long side east-west | die 222.53 x 159.57 um, core 220.37 x 157.41 um, 1.400:1 | r09 |
+| setup at SS, func (OCV, aging, uncertainty) | met | +8.1 ps; TT +148.4 ps, FF +194.6 ps | r10a |
+| hold, func and shift | met | +7.9 ps SS, +11.3 ps TT, +1.8 ps FF | r10a |
+| setup, shift | met | +4,178 ps SS | r10a |
+| transition, data and clock | 90 ps and 60 ps | 598 data pins over at SS (worst 392 ps); 3 register clock pins at 67.2 ps at TT | r10a |
+| detailed-route violations | 0 | 0 after 28 iterations; DRC deck 0 | r09, r10a |
+| signal routing layers | M1 to M7, M8 and M9 supply | M2 to M7; M8 and M9 without signal wire | r10a |
+| clock nets above the leaves on M6 and M7 | only | 95 of 556 nets have wire below M6 away from pins (own check) | r10a |
+| static IR drop | 3 % per rail | VDD 1.48 %, VSS 2.97 % | r10a |
+| power at the workload (estimate, SRAM at typical) | . | 70.7 mW, 44.9 mW of it in the SRAMs | r10a |
+| SLVT share of cells | at most 28 % | 2.14 % (1,691 of 79,113) | r10a |
+| outline | rectangle 1.4:1, long side east-west | die 222.53 x 159.57 um, core 220.37 x 157.41 um, 1.400:1 | r10a |
 | starting utilization | 52 % | 52.07 % (floorplan check) | r05 |
-| scan chains | 16, balanced within one flop | 16 of 543 or 544 flops; shift simulation passes through all 16 on the final netlist | r09 |
-| sustained update rate | 1,000 per 1,000 cycles | 1,000 (bench `test=workload`) | r09 |
-| placed instances | about 48,000 | 79,113 cells and 4,778 taps after routing; 47,291 logic cells in synthesis | r09 |
-| bench, coverage, mutants | pass; 90 %; 85 % and 70 % | 12 of 12; 99.1 % lines, 97.3 % branches; 29 of 30 and 20 of 20 | r09 |
-| gate simulation | pass | fails on the final netlist from one random start in two runs | r09 |
-| equivalence, RTL match, structure, crossings, LVS, grid, macros | pass | pass | r09 |
+| scan chains | 16, balanced within one flop | 16 of 543 or 544 flops; shift simulation passes through all 16 on the final netlist | r10a |
+| sustained update rate | 1,000 per 1,000 cycles | 1,000 (bench `test=workload`) | r10a |
+| placed instances | about 48,000 | 79,113 cells and 4,778 taps after routing; 47,291 logic cells in synthesis | r10a |
+| bench, coverage, mutants | pass; 90 %; 85 % and 70 % | 12 of 12; 99.1 % lines, 97.3 % branches; 29 of 30 and 20 of 20 | r10a |
+| gate simulation | pass | 24 of 24 from four starts each | r10a |
+| equivalence, RTL match, structure, crossings, LVS, grid, macros | pass | pass | r10a |
 
-Open: the setup misses of the pass-through inputs and the transition
-misses, which the ECO stage mended before its detailed route failed; hold in
-the shift mode between the register-port and core trees; the gate
-simulation from one random start; clock slew and the clock-layer rule at
-the own checks; the hold buffers (12.7 % of the cells) and the cell count
-against the planned 48,000. The sign-off ran with the configuration's paths
-pointed at a second build folder that holds the same final database
-(its contents report, instances of each master and via cuts of each layer, is equal), and a whole
-`make signoff` from a clean checkout has not run yet. The picture shows the
-final tile of r09.
+Open: the transition misses on long M2 and M3 nets and SRAM inputs, and
+clock slew, which need the ECO stage in the chain; clock nets that leave M6
+and M7; 23 clock buffers that the tree builder left without a load; the
+hold buffers (12.7 % of the cells) and the cell count against the planned
+48,000; the VSS drop 0.03 points under its limit. The sign-off ran with the
+configuration's paths pointed at a second build folder that holds the same
+final database, and a whole `make signoff` from a clean checkout has not run
+yet (about six hours of flow on eight threads). The picture shows the final
+tile of r09, whose wires r10a keeps.
 
 ## RTL freeze
 
@@ -99,8 +99,8 @@ the placed database, and the floorplan check.
 | `make cases` | directed cases in `tests/cases/` from the reference model |
 | `make bench` | testbench runs through `signoff` |
 | `make formal` | saturation proof of the record merge (smtbmc on Z3) |
-| `make synth`, `floorplan`, `pdn`, `scan`, `place`, `cts`, `grt`, `route`, `final` | flow stages, each saving a database in `build/fsa_tile/results/`; `final` also streams the GDS |
-| `make eco` | repairs on extracted parasitics of the routed tile (not in the chain to GDS, see run r09) |
+| `make synth`, `floorplan`, `pdn`, `scan`, `place`, `cts`, `grt`, `route`, `swap`, `final` | flow stages, each saving a database in `build/fsa_tile/results/`; `swap` makes threshold swaps on the routed tile without touching a wire, and `final` also streams the GDS |
+| `make eco` | transition and hold repair with an incremental detailed route on the swapped tile (not in the chain to GDS, see run r10) |
 | `make power-sources` | bump feed points of `signoff/fsa_tile_power.toml` from the power grid |
 | `make own-checks`, `own-checks-bad` | the project's own checks on the final tile, and their runs on faulty inputs |
 | `make early` | `signoff run --early` on the placed database |

@@ -154,6 +154,11 @@ take about 30 minutes each on eight threads.
 =======
 
 The transition misses (long nets on M2 and M3 driven by small buffers) and
-the clock slew need the ECO stage in the chain to GDS. The clock nets that
+the clock slew need the ECO stage in the chain to GDS. The three clock pins
+over 60 ps at TT are ``u_exporter.ded_flow`` flops on a level-2 ``core_clk``
+net (``clknet_2_1_0_clock_group_core_clk_4``, an SLVT BUFx12f with 14 loads).
+In a separate timing session at TT on the sign-off parasitics, a BUFx16f
+there gave 63.9 ps and a BUFx24 62.2 ps, so the wire dominates and a leaf
+buffer beside those flops is needed. The clock nets that
 leave M6 and M7, the loadless clock buffers, the hold buffers (12.7 % of the
 cells) and the cell count against the planned 48,000 remain open.

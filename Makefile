@@ -81,11 +81,17 @@ images: place
 # ---------------------------------------------------------------------------
 
 # Every stage from the RTL to GDS, the sign-off command and the own checks.
-# All of them run, and the target fails if any of them fails.
+# The own checks run beside the sign-off command (their log is printed after
+# it). All of them run, and the target fails if any of them fails.
+SIGNOFF_JOBS ?= 10
+OWN_CHECKS_LOG := build/fsa_tile/own_checks.log
+
 signoff: final
 	status=0; \
-	signoff run $(CONFIG) || status=1; \
-	$(MAKE) -k own-checks own-checks-bad || status=1; \
+	$(MAKE) -k own-checks own-checks-bad > $(OWN_CHECKS_LOG) 2>&1 & own=$$!; \
+	signoff run -j $(SIGNOFF_JOBS) $(CONFIG) || status=1; \
+	wait $$own || status=1; \
+	cat $(OWN_CHECKS_LOG); \
 	exit $$status
 
 clean:

@@ -6,11 +6,11 @@ fsa_tile,core_area_um2,34689.1
 fsa_tile,die_area_um2,35509.8
 fsa_tile,excepted_endpoints,556
 fsa_tile,exceptions,28
-fsa_tile,hold_slack_ns,0.001773
+fsa_tile,hold_slack_ns,0.001776
 fsa_tile,max_delays_ns,16.909
 fsa_tile,period_ns,0.909
-fsa_tile,power_mw,70.7057
-fsa_tile,setup_slack_ns,0.008096
+fsa_tile,power_mw,70.713
+fsa_tile,setup_slack_ns,0.007019
 fsa_tile,synth_cells,52277
 fsa_tile,timed_endpoints,38625
 fsa_tile,wire_length_um,734677

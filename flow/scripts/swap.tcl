@@ -26,12 +26,18 @@ foreach corner $corner_names {
 report_clock_slack $reports_dir/5_3_swap_before.rpt
 
 # ----------------------------------------------------------------------------
-# Clock drivers
+# Drivers of slow nets
 # ----------------------------------------------------------------------------
 # The L, R and SL views of a cell differ only in their implant layers, so a
-# swap keeps every pin and wire and needs no routing. A clock net whose sinks
-# see more than 85 ps at the slow corner (about 55 ps at typical) gets an SLVT
-# driver. The swaps are undone if they cost hold slack at either corner.
+# swap keeps every pin and wire and needs no routing. A net whose sinks see
+# more than its transition limit less 2 ps at the slow corner (clock nets
+# 60 ps, data nets 90 ps) gets an SLVT driver, which drives the same wire
+# with a shorter edge. In run r13 this gave 17 clock and 330 data drivers
+# SLVT views: sign-off counted 411 data pins over 90 ps at SS against 598
+# before (r10a), and the own check 55 clock tree pins over 60 ps against 93.
+# Long nets behind small buffers stay over, since a faster edge at the driver
+# does not shorten the wire's own delay. Clock nets go first. Each group of
+# swaps is undone if it costs hold slack at either corner.
 proc faster_master { inst } {
   set name [[$inst getMaster] getName]
   if { ![regsub {_ASAP7_75t_[LR]$} $name _ASAP7_75t_SL faster] } {
@@ -50,17 +56,8 @@ proc worst_hold {} {
   return [tcl::mathfunc::min {*}$worst]
 }
 
-set block [ord::get_db_block]
-set original [dict create]
-foreach inst [$block getInsts] {
-  dict set original [$inst getName] [[$inst getMaster] getName]
-}
-set hold_before [worst_hold]
-set swaps {}
-foreach net [$block getNets] {
-  if { [$net getSigType] != "CLOCK" } {
-    continue
-  }
+# Worst transition at the sinks of a net, and its driving instance
+proc net_slew { net } {
   set worst 0
   set driver NULL
   foreach iterm [$net getITerms] {
@@ -71,24 +68,44 @@ foreach net [$block getNets] {
       set worst [expr {max($worst, [get_property $pin slew_max])}]
     }
   }
-  if { $driver == "NULL" || $worst <= 85 } {
-    continue
+  return [list $worst $driver]
+}
+
+proc swap_slow_drivers { type limit } {
+  set hold_before [worst_hold]
+  set swaps {}
+  foreach net [[ord::get_db_block] getNets] {
+    if { [$net getSigType] != $type } {
+      continue
+    }
+    lassign [net_slew $net] worst driver
+    if { $driver == "NULL" || $worst <= $limit - 2 } {
+      continue
+    }
+    set master [faster_master $driver]
+    if { $master != "NULL" } {
+      lappend swaps $driver [$driver getMaster]
+      $driver swapMaster $master
+    }
   }
-  set master [faster_master $driver]
-  if { $master != "NULL" } {
-    lappend swaps $driver [$driver getMaster]
-    $driver swapMaster $master
+  set hold_after [worst_hold]
+  puts [format "swap: %d drivers of %s nets to SLVT, worst hold %.1f ps before, %.1f ps after" \
+    [expr {[llength $swaps] / 2}] [string tolower $type] $hold_before $hold_after]
+  if { $hold_after < min(0, $hold_before) - 0.05 } {
+    foreach {inst master} $swaps {
+      $inst swapMaster $master
+    }
+    puts "swap: [string tolower $type] driver swaps undone"
   }
 }
-set hold_after [worst_hold]
-puts [format "swap: %d clock drivers to SLVT, worst hold %.1f ps before, %.1f ps after" \
-  [expr {[llength $swaps] / 2}] $hold_before $hold_after]
-if { $hold_after < min(0, $hold_before) - 0.05 } {
-  foreach {inst master} $swaps {
-    $inst swapMaster $master
-  }
-  puts "swap: clock driver swaps undone"
+
+set block [ord::get_db_block]
+set original [dict create]
+foreach inst [$block getInsts] {
+  dict set original [$inst getName] [[$inst getMaster] getName]
 }
+swap_slow_drivers CLOCK 60
+swap_slow_drivers SIGNAL 90
 
 # ----------------------------------------------------------------------------
 # Setup

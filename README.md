@@ -12,54 +12,55 @@ the slow corner), with eight 256x128 SRAMs.
 
 ## Status
 
-The tile is **not signed off**. The figures below come from run r10a in
+The tile is **not signed off**. The figures below come from run r13 in
 `runs/`: the r07 placement and clock tree of commit 2240ba7, the r08 global
-route, the r09 detailed route, the swap stage (threshold swaps that keep
-every wire), fill and GDS, and one whole `signoff run` of that GDS in both
-modes. Timing, routing, DRC, LVS, the drop and the gate simulations pass;
-transitions, clock slew at the typical corner and three own checks do not.
-The ECO stage that buffers the slow nets ran through in r11 (0 routing
-violations) but is out of the chain to GDS: its repairs judged the new nets
-without parasitics and cost about 105 ps of setup, and the clock nets that it
-rerouted left M6 and M7 (r11, section 3). Every SRAM delay
-rests on the kit's typical-only view with a 10 % derate, so all slack and
-power figures are estimates. The misses stand in `signoff/pending`.
+route, the r09 detailed route, the swap stage of commit 8a2ba48 (threshold
+swaps that keep every wire: SLVT drivers for nets over their transition
+limits, then SLVT cells on paths near a setup miss), fill and GDS, and one
+whole `signoff run` of that GDS in both modes. Its verdict is SIGNOFF OPEN:
+timing, routing, DRC, LVS, the drop and the gate simulations pass, and
+transitions and clock slew at the typical corner fail on items that
+`signoff/pending` lists, as do three own checks. The ECO stage that buffers
+the slow nets ran through in r11 (0 routing violations) but is out of the
+chain to GDS: its repairs judged the new nets without parasitics and cost
+about 105 ps of setup, and the clock nets that it rerouted left M6 and M7
+(r11, section 3). Every SRAM delay rests on the kit's typical-only view with
+a 10 % derate, so all slack and power figures are estimates.
 
-The table gives each target with its figure from the sign-off run of r10a
+The table gives each target with its figure from the sign-off run of r13
 unless another run is named.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup at SS, func (OCV, aging, uncertainty) | met | +8.1 ps; TT +148.4 ps, FF +194.6 ps | r10a |
-| hold, func and shift | met | +7.9 ps SS, +11.3 ps TT, +1.8 ps FF | r10a |
-| setup, shift | met | +4,178 ps SS | r10a |
-| transition, data and clock | 90 ps and 60 ps | 598 data pins over at SS (worst 392 ps); 3 register clock pins at 67.2 ps at TT | r10a |
-| detailed-route violations | 0 | 0 after 28 iterations; DRC deck 0 | r09, r10a |
-| signal routing layers | M1 to M7, M8 and M9 supply | M2 to M7; M8 and M9 without signal wire | r10a |
-| clock nets above the leaves on M6 and M7 | only | 95 of 556 nets have wire below M6 away from pins (own check) | r10a |
-| static IR drop | 3 % per rail | VDD 1.48 %, VSS 2.97 % | r10a |
-| power at the workload (estimate, SRAM at typical) | . | 70.7 mW, 44.9 mW of it in the SRAMs | r10a |
-| SLVT share of cells | at most 28 % | 2.14 % (1,691 of 79,113) | r10a |
+| setup at SS, func (OCV, aging, uncertainty) | met | +7.0 ps; TT +136.5 ps, FF +188.2 ps | r13 |
+| hold, func and shift | met | +7.9 ps SS, +11.3 ps TT, +1.8 ps FF | r13 |
+| setup, shift | met | +4,182 ps SS | r13 |
+| transition, data and clock | 90 ps and 60 ps | 411 data pins over at SS (worst 386 ps), 244 at TT, 217 at FF; 3 register clock pins at 67.2 ps at TT; own check 55 clock tree pins over 60 ps at SS (worst 97.4 ps) | r13 |
+| detailed-route violations | 0 | 0 after 28 iterations; DRC deck 0 | r09, r13 |
+| signal routing layers | M1 to M7, M8 and M9 supply | M2 to M7; M8 and M9 without signal wire | r13 |
+| clock nets above the leaves on M6 and M7 | only | 95 of 556 nets have wire below M6 away from pins (own check) | r13 |
+| static IR drop | 3 % per rail | VDD 1.48 %, VSS 2.97 % | r13 |
+| power at the workload (estimate, SRAM at typical) | . | 70.7 mW, 44.9 mW of it in the SRAMs | r13 |
+| SLVT share of cells | at most 28 % | 2.45 % (1,935 of 79,113) | r13 |
 | outline | rectangle 1.4:1, long side east-west | die 222.53 x 159.57 um, core 220.37 x 157.41 um, 1.400:1 | r10a |
 | starting utilization | 52 % | 52.07 % (floorplan check) | r05 |
-| scan chains | 16, balanced within one flop | 16 of 543 or 544 flops; shift simulation passes through all 16 on the final netlist | r10a |
-| sustained update rate | 1,000 per 1,000 cycles | 1,000 (bench `test=workload`) | r10a |
+| scan chains | 16, balanced within one flop | 16 of 543 or 544 flops; shift simulation passes through all 16 on the final netlist | r13 |
+| sustained update rate | 1,000 per 1,000 cycles | 1,000 (bench `test=workload`) | r13 |
 | placed instances | about 48,000 | 79,113 cells and 4,778 taps after routing; 47,291 logic cells in synthesis | r10a |
-| bench, coverage, mutants | pass; 90 %; 85 % and 70 % | 12 of 12; 99.1 % lines, 97.3 % branches; 29 of 30 and 20 of 20 | r10a |
-| gate simulation | pass | 24 of 24 from four starts each | r10a |
-| equivalence, RTL match, structure, crossings, LVS, grid, macros | pass | pass | r10a |
+| bench, coverage, mutants | pass; 90 %; 85 % and 70 % | 17 of 17 items; 99.1 % lines, 97.3 % branches; 29 of 30 and 20 of 20 | r13 |
+| gate simulation | pass | 24 of 24 from four starts each | r13 |
+| equivalence, RTL match, structure, crossings, LVS, grid, macros | pass | pass | r13 |
 
-Open: the transition misses on long M2 and M3 nets and SRAM inputs, and
-clock slew, which need a mended ECO stage and, for the long upper clock
-nets, a change to the tree stage; clock nets that leave M6
-and M7; 23 clock buffers that the tree builder left without a load; the
+Open: the transition misses on long M2 and M3 nets and SRAM inputs, which
+need buffers that keep their setup (a repair at global route whose reroute
+does not undo it, or a mended ECO stage), and clock slew, which needs a
+change to the tree stage for the long upper clock nets; clock nets that leave
+M6 and M7; 23 clock buffers that the tree builder left without a load; the
 hold buffers (12.7 % of the cells) and the cell count against the planned
 48,000; the VSS drop 0.03 points under its limit. The sign-off ran with the
 configuration's paths pointed at a second build folder that holds the same
-final database, and a whole `make signoff` from a clean checkout has not run
-yet (about six hours of flow on eight threads, then 70 minutes of
-sign-off). The picture shows the final
-tile of r09, whose wires r10a keeps.
+final database. The picture shows the final tile of r09, whose wires r13
+keeps.
 
 ## RTL freeze
 

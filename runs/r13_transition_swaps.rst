@@ -103,9 +103,16 @@ readback passed, and every deliberate fault was caught. Three checks failed.
   the limit from 1,513 to 52, but after the full resistance-aware reroute
   that follows it 446 were over again, the count that r08 left. The new
   routes of the repaired nets are longer than the estimate that the repair
-  judged them by.
+  judged them by. A second round of repair (slew margin 20 %) and reroute in
+  the same scratch run left 219, but the reroute cost hold: -7.1 ps at the
+  slow corner on 48 endpoints and -5.9 ps at the fast corner on 150, against
+  +5.1 and 0.0 after one round (flow session, global-route parasitics).
 - The worst clock pins are the inputs of the upper core_clk buffers and of
   their far copies, on level-1 and level-2 nets that span up to 88 um. The
   clock-tree stage's own estimate (M5 resistance) already shows them at 84 to
-  110 ps, so they can be mended there, before routing, by larger drivers and
-  split nets.
+  110 ps, so they can be mended there, before routing. In a scratch session
+  on the clock-tree database of r07, that estimate put 25 clock nets over
+  55 ps; sizing their drivers up the buffer ladder to BUFx24 mended 11. The
+  other 14 are bound by their wire (spans of 80 to 130 um with 4 to 9 loads,
+  the fabric_clk port buffer's single 85 um wire, and one ICGx1 gate), so
+  they need split nets, moved drivers or a larger gate.

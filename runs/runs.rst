@@ -32,6 +32,7 @@ and the router's violations in the DRC column.
    r09   70dd54b   GDS, sign-off         -20.6      -180        -114.4  0           0     10,227
    r10a  e37da31   swap stage, sign-off  +8.1       0           +1.8    0           0     10,227
    r11   b0f84b9   ECO stage, sign-off   -141.2     -1,365      -23.6   0           0     10,269
+   r12   9a840eb   make signoff (clean)  +8.1       0           +1.8    0           0     10,227
    r13   8a2ba48   swap stage, sign-off  +7.0       0           +1.8    0           0     10,227
    ===== ========= ===================== ========== =========== ======= =========== ===== ============
 
@@ -39,7 +40,11 @@ r11 ran the ECO stage on the tile of r10a. Its result is worse in setup and
 hold, so the final stage reads the swap stage's database again and r10a
 remains the decisive run (``r11_eco_stage.rst``).
 
+r12 ran the whole ``make signoff`` from a clean checkout and rebuilt the
+tile of r10a exactly (``r12_clean_checkout.rst``).
+
 r13 ran the swap stage with SLVT drivers for the nets over their transition
-limits on the routed database of r09 (``r13_transition_swaps.rst``). It
+limits on the routed database of r09, which r12 rebuilt byte for byte
+(``r13_transition_swaps.rst``). It
 passes every check that r10a passed, with a third fewer transition misses, and
 is the decisive run.

@@ -27,6 +27,16 @@ about 105 ps of setup, and the clock nets that it rerouted left M6 and M7
 (r11, section 3). Every SRAM delay rests on the kit's typical-only view with
 a 10 % derate, so all slack and power figures are estimates.
 
+A whole `make signoff` from a clean checkout (run r12, commit 9a840eb, 14
+threads, empty HOME) rebuilt the tile from the RTL: every database from
+synthesis to the detailed route was byte-equal to the cached one that r13
+starts from, but for the clock-tree stage's, which differs by one mirrored
+cell that the next stage's legalisation removes, and its final database was
+r10a's. Its sign-off verdict was
+SIGNOFF OPEN (27 checks passed; clocks and electrical open on their pending
+rows), and the same three own checks failed. The flow took 4 h 10 min and
+the sign-off with the own checks beside it 29 minutes.
+
 The table gives each target with its figure from the sign-off run of r13
 unless another run is named.
 
@@ -110,7 +120,7 @@ the placed database, and the floorplan check.
 | `make own-checks`, `own-checks-bad` | the project's own checks on the final tile, and their runs on faulty inputs |
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan` | floorplan and scan targets on the placed database |
-| `make signoff` | the flow to GDS, `signoff run signoff/fsa_tile.toml` and every own check |
+| `make signoff` | the flow to GDS, `signoff run signoff/fsa_tile.toml` and every own check (4 h 40 min on 14 threads with `make signoff THREADS=14`, run r12, which gave the same tile as eight threads) |
 
 `build/` may be a link to a cache folder. Every result is rebuilt by `make`
 from committed files.

@@ -99,7 +99,7 @@ exit status 2, since the target fails when any own check fails.
 - The flow repeats exactly from a clean checkout and across thread counts
   for every stage but the clock tree's last mirroring pass, whose one-cell
   difference the global-route stage's legalisation removes.
-- On 14 threads the whole target fits in one working session. The detailed
+- On 14 threads the whole target takes under five hours. The detailed
   route is 43 % of it: its first four iterations took 25, 33, 26 and 16
   minutes (28,925, 5,779, 4,897 and 271 violations left), and the later ones
   about a quarter of an hour in all for the last 57 to 2 markers.

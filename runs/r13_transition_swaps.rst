@@ -107,6 +107,10 @@ readback passed, and every deliberate fault was caught. Three checks failed.
   the same scratch run left 219, but the reroute cost hold: -7.1 ps at the
   slow corner on 48 endpoints and -5.9 ps at the fast corner on 150, against
   +5.1 and 0.0 after one round (flow session, global-route parasitics).
+  A third scratch run gave the one repair round a wire-length limit of
+  60 um (3,147 buffers in 2,105 nets against 2,002 in 1,089): 322 pins were
+  over after the reroute, but hold fell to -14.2 ps at the slow corner on 68
+  endpoints and -11.4 ps at the fast corner on 206.
 - The worst clock pins are the inputs of the upper core_clk buffers and of
   their far copies, on level-1 and level-2 nets that span up to 88 um. The
   clock-tree stage's own estimate (M5 resistance) already shows them at 84 to

@@ -196,6 +196,7 @@ clock_tree_synthesis \
   -root_buf   BUFx12f_ASAP7_75t_L \
   -sink_clustering_enable \
   -no_insertion_delay \
+  -dont_use_dummy_load \
   -repair_clock_nets
 
 # ----------------------------------------------------------------------------
@@ -236,9 +237,35 @@ global_connect
 # up to 90 ps of slew. Each tree buffer whose sinks lie farther than the
 # reach below gets a copy for each group of the far ones, fed from its own
 # input net and placed at their centroid, so the level count stays the same.
+# The far sinks are grouped by distance: grouped by count, five registers
+# 106 um apart shared one copy in run r14b, and three of them saw 67 ps at
+# the typical corner.
 set reach_um 20
 set reach    [expr {round($reach_um * [$block getDbUnitsPerMicron])}]
 set copies   0
+
+proc reach_groups { sinks reach size } {
+  set groups {}
+  set sinks [lsort -integer -index 1 $sinks]
+  while { [llength $sinks] } {
+    set sinks [lassign $sinks seed]
+    lassign $seed iterm seed_x seed_y
+    set members [list $seed]
+    set rest {}
+    foreach sink $sinks {
+      lassign $sink iterm x y
+      if { [llength $members] < $size && abs($x - $seed_x) + abs($y - $seed_y) <= $reach } {
+        lappend members $sink
+      } else {
+        lappend rest $sink
+      }
+    }
+    lappend groups $members
+    set sinks $rest
+  }
+  return $groups
+}
+
 foreach buffer [$block getInsts] {
   if { ![string match clkbuf* [$buffer getName]] } { continue }
   set output [[$buffer findITerm Y] getNet]
@@ -255,7 +282,7 @@ foreach buffer [$block getInsts] {
   }
   if { ![llength $far] } { continue }
   set input [[$buffer findITerm A] getNet]
-  foreach members [location_groups $far 12] {
+  foreach members [reach_groups $far $reach 12] {
     set copy [odb::dbInst_create $block [$buffer getMaster] [$buffer getName]_far_$copies]
     set net  [odb::dbNet_create $block [$output getName]_far_$copies]
     $net setSigType CLOCK
@@ -266,6 +293,27 @@ foreach buffer [$block getInsts] {
   }
 }
 puts "clock far sinks: $copies buffer copies"
+
+# Tree buffers without a load
+# A buffer whose sinks all went to copies drives nothing, and neither may
+# its driver then.
+set removed 1
+set unloaded 0
+while { $removed } {
+  set removed 0
+  foreach buffer [$block getInsts] {
+    if { ![string match clkbuf* [$buffer getName]] } { continue }
+    set output [[$buffer findITerm Y] getNet]
+    if { $output != "NULL" && [llength [$output getITerms]] > 1 } { continue }
+    odb::dbInst_destroy $buffer
+    if { $output != "NULL" } {
+      odb::dbNet_destroy $output
+    }
+    set removed 1
+    incr unloaded
+  }
+}
+puts "clock far sinks: $unloaded buffers without a load removed"
 global_connect
 
 # ----------------------------------------------------------------------------

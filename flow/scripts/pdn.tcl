@@ -47,7 +47,11 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # ----------------------------------------------------------------------------
 # Over each SRAM, M5 straps at a closer pitch cross every M4 supply pin, and
 # climb to M6 and M8 like the core grid.
-define_pdn_grid -name sram -voltage_domains CORE -macro -cells fakeram_256x128 -halo {1.08 0.54 1.08 0.54}
+# The core grid keeps no halo above or below an SRAM. With the placement
+# halo of 0.54 um, the VSS rail of the last row under the macro row lies on
+# the halo's edge, and its M5 vias were dropped for the width of each SRAM
+# pair (21.7 mV at that rail, run r14b).
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells fakeram_256x128 -halo {1.08 0.0 1.08 0.0}
 add_pdn_stripe  -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.3
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}

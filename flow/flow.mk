@@ -117,18 +117,27 @@ $(RESULTS_DIR)/5_3_swap.odb: $(RESULTS_DIR)/5_2_route.odb $(FLOW_DIR)/scripts/sw
 
 # Transition, setup and hold repair with an incremental detailed route, on
 # the extracted parasitics of the swap stage, and threshold swaps on the
-# extraction of its result. The final stage reads its database.
-# Its detailed route revisits the whole tile and runs alone, so it takes 14
+# extraction of its result. A second round cuts the nets that its own
+# extraction finds over the transition limit. The final stage reads the
+# second round's database.
+# Each detailed route revisits the whole tile and runs alone, so it takes 14
 # threads (peak about 31 GB). Results repeat at this count.
 ECO_THREADS := 14
 OPENROAD_ECO := $(subst THREADS=$(THREADS) ,THREADS=$(ECO_THREADS) ,$(subst -threads $(THREADS),-threads $(ECO_THREADS),$(OPENROAD_CORNERS)))
 
-eco: $(RESULTS_DIR)/5_route.odb
+.PHONY: eco2
+eco: $(RESULTS_DIR)/5_3_eco.odb
+eco2: $(RESULTS_DIR)/5_route.odb
 
-$(RESULTS_DIR)/5_route.odb: $(RESULTS_DIR)/5_3_swap.odb $(RESULTS_DIR)/5_1_grt.odb $(FLOW_DIR)/scripts/eco.tcl \
+$(RESULTS_DIR)/5_3_eco.odb: $(RESULTS_DIR)/5_3_swap.odb $(RESULTS_DIR)/5_1_grt.odb $(FLOW_DIR)/scripts/eco.tcl \
 		$(FLOW_DIR)/scripts/threshold_swaps.tcl $(FLOW_SCAN_SDC) $(COMMON)
-	$(OPENROAD_ECO) $(FLOW_DIR)/scripts/eco.tcl > $(LOGS_DIR)/5_3_eco.log 2>&1 \
+	ECO_ROUND=1 $(OPENROAD_ECO) $(FLOW_DIR)/scripts/eco.tcl > $(LOGS_DIR)/5_3_eco.log 2>&1 \
 		|| { tail -20 $(LOGS_DIR)/5_3_eco.log; exit 1; }
+
+$(RESULTS_DIR)/5_route.odb: $(RESULTS_DIR)/5_3_eco.odb $(FLOW_DIR)/scripts/eco.tcl \
+		$(FLOW_DIR)/scripts/threshold_swaps.tcl $(FLOW_SCAN_SDC) $(COMMON)
+	ECO_ROUND=2 $(OPENROAD_ECO) $(FLOW_DIR)/scripts/eco.tcl > $(LOGS_DIR)/5_4_eco.log 2>&1 \
+		|| { tail -20 $(LOGS_DIR)/5_4_eco.log; exit 1; }
 
 # ----------------------------------------------------------------------------
 # Bump feed points for the drop analysis

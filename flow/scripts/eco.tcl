@@ -4,7 +4,28 @@
 
 source [file dirname [info script]]/common.tcl
 
-read_db $results_dir/5_3_swap.odb
+# ----------------------------------------------------------------------------
+# Rounds
+# ----------------------------------------------------------------------------
+# The first round repairs transitions, setup and hold on the extraction of
+# the swap stage. The second cuts the nets that still miss the transition
+# limit on the extraction of the first round's own route.
+set round $::env(ECO_ROUND)
+if { $round == 1 } {
+  set source_stage 5_3_swap
+  set spef         5_2_route.spef
+  set guides       5_1_grt.guide
+  set stage        5_3_eco
+  set prefix       5_3_eco
+} else {
+  set source_stage 5_3_eco
+  set spef         5_3_eco.spef
+  set guides       5_3_eco.guide
+  set stage        5_route
+  set prefix       5_4_eco
+}
+
+read_db $results_dir/$source_stage.odb
 set ::clock_tree_built 1
 read_constraints
 read_scan_constraints
@@ -29,10 +50,10 @@ proc read_extracted { name } {
 }
 
 foreach corner $corner_names {
-  read_spef -corner $corner $results_dir/5_2_route.spef
+  read_spef -corner $corner $results_dir/$spef
 }
-report_clock_slack $reports_dir/5_3_eco_before.rpt
-report_check_types -max_slew -max_capacitance -violators > $reports_dir/5_3_eco_before_electrical.rpt
+report_clock_slack $reports_dir/${prefix}_before.rpt
+report_check_types -max_slew -max_capacitance -violators > $reports_dir/${prefix}_before_electrical.rpt
 
 # ----------------------------------------------------------------------------
 # Repairs in an incremental global-route session
@@ -62,7 +83,7 @@ foreach inst [$block getInsts] {
 # The incremental global route of the nets that the repairs touch starts
 # from the routes of the global-route stage, which the detailed route kept
 # to. (Without them, buffering along the routes stopped with RSZ-0074.)
-read_guides $results_dir/5_1_grt.guide
+read_guides $results_dir/$guides
 global_route -start_incremental
 
 # Register clock pins over the clock-slew limit get no leaf buffer here: in
@@ -78,8 +99,6 @@ global_route -start_incremental
 # once, before the legalizer's grid is built (insert_buffer stopped with
 # SIGFPE in dpl::Opendp::pointOffMacro).
 est::set_parasitics_src placement
-repair_design -slew_margin 10 -cap_margin 10
-report_check_types -max_slew -max_capacitance -violators > $reports_dir/5_3_eco_repaired_electrical.rpt
 
 # Long nets that the transition repair leaves
 # The repair judges a net by its Steiner estimate, which on the long M2 and
@@ -138,10 +157,80 @@ proc split_slow_nets { threshold } {
   }
   puts "eco: $index slow nets cut in half"
 }
-split_slow_nets 85.5
-report_check_types -max_slew -max_capacitance -violators > $reports_dir/5_3_eco_split_electrical.rpt
-repair_timing -setup -setup_margin 5 -skip_buffering -skip_gate_cloning -skip_buffer_removal
-repair_timing -hold -hold_margin 5
+
+# Nets still slow on the extraction
+# In run r14b, 20 pins stayed over 90 ps at the slow corner after the first
+# round, on nets of one load 40 to 56 um long whose routes through the bank
+# channels ran on M2 and M3 with detours: 239 ps extracted against 28 ps
+# estimated on the worst. Such a net is cut into pieces by a chain of
+# buffers on the line from its driver to its slow loads. The wire's own
+# edge grows with the square of its length, so the count of pieces is the
+# square root of the extracted transition over 50 ps, and at least two.
+proc chain_slow_nets { threshold target } {
+  set dbu    [[ord::get_db_tech] getDbUnitsPerMicron]
+  set chains {}
+  foreach net [[ord::get_db_block] getNets] {
+    if { [$net getSigType] != "SIGNAL" || [$net isSpecial] || [$net isDoNotTouch] } {
+      continue
+    }
+    set driver NULL
+    set slow {}
+    set worst 0
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver [$iterm getInst]
+      } elseif { [$iterm isInputSignal] } {
+        set pin  [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        set slew [get_property $pin slew_max]
+        if { $slew > $threshold } {
+          lappend slow $iterm
+          set worst [expr {max($worst, $slew)}]
+        }
+      }
+    }
+    if { $driver != "NULL" && [llength $slow] } {
+      lappend chains [list $net $driver $slow $worst]
+    }
+  }
+  set index 0
+  foreach chain $chains {
+    lassign $chain net driver slow worst
+    set pieces [expr {max(2, int(ceil(sqrt($worst / $target))))}]
+    lassign [inst_centre $driver] dx dy
+    set x 0
+    set y 0
+    set pins {}
+    foreach iterm $slow {
+      lassign [inst_centre [$iterm getInst]] px py
+      set x [expr {$x + $px / [llength $slow]}]
+      set y [expr {$y + $py / [llength $slow]}]
+      lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+    for { set piece [expr {$pieces - 1}] } { $piece > 0 } { incr piece -1 } {
+      set fraction [expr {double($piece) / $pieces}]
+      set location [list [expr {($dx + ($x - $dx) * $fraction) / $dbu}] [expr {($dy + ($y - $dy) * $fraction) / $dbu}]]
+      set load [sta::sta_to_db_pin [lindex $pins 0]]
+      insert_buffer -buffer_cell BUFx6f_ASAP7_75t_SL -net [$net getName] -load_pins $pins \
+        -location $location -buffer_name eco_chain_$index -net_name eco_chain_${index}_net
+      set buffer [[[$load getNet] getFirstOutput] getInst]
+      set pins [get_pins [$buffer getName]/A]
+      incr index
+    }
+    puts [format "eco: %s at %.1f ps cut into %d pieces" [$net getName] $worst $pieces]
+  }
+  puts "eco: [llength $chains] slow nets, $index chain buffers"
+}
+
+if { $round == 1 } {
+  repair_design -slew_margin 10 -cap_margin 10
+  report_check_types -max_slew -max_capacitance -violators > $reports_dir/5_3_eco_repaired_electrical.rpt
+  split_slow_nets 85.5
+  report_check_types -max_slew -max_capacitance -violators > $reports_dir/5_3_eco_split_electrical.rpt
+  repair_timing -setup -setup_margin 5 -skip_buffering -skip_gate_cloning -skip_buffer_removal
+  repair_timing -hold -hold_margin 5
+} else {
+  chain_slow_nets 85 50
+}
 
 # Only the cells locked here are released again: the SRAMs were LOCKED
 # before the stage and stay so.
@@ -182,32 +271,33 @@ foreach net [dict values $nets] {
   }
 }
 puts "eco: [llength $changed] new or resized cells, [dict size $nets] nets rerouted"
-global_route -end_incremental -congestion_report_file $reports_dir/5_3_eco_overflow.rpt
+global_route -end_incremental -congestion_report_file $reports_dir/${prefix}_overflow.rpt
+write_guides $results_dir/$stage.guide
 
 # Timing on the extracted parasitics of the kept nets and the global-route
 # estimate of the rerouted ones, before the detailed route
-report_clock_slack $reports_dir/5_3_eco_placed.rpt
-report_check_types -max_slew -max_capacitance -violators > $reports_dir/5_3_eco_placed_electrical.rpt
-write_db $results_dir/5_3_eco_placed.odb
+report_clock_slack $reports_dir/${prefix}_placed.rpt
+report_check_types -max_slew -max_capacitance -violators > $reports_dir/${prefix}_placed_electrical.rpt
+write_db $results_dir/${prefix}_placed.odb
 
 # The router's markers are written every fourth iteration as well, so that
 # violations that stay over many iterations can be read while it runs.
-detailed_route -output_drc $reports_dir/5_3_eco_drc.rpt -drc_report_iter_step 4 -verbose 1
+detailed_route -output_drc $reports_dir/${prefix}_drc.rpt -drc_report_iter_step 4 -verbose 1
 check_placement -verbose
-check_antennas -report_file $reports_dir/5_3_eco_antennas.rpt
+check_antennas -report_file $reports_dir/${prefix}_antennas.rpt
 
 # ----------------------------------------------------------------------------
 # Checks and reports
 # ----------------------------------------------------------------------------
 check_supplies
 check_macros
-write_stage 5_route
+write_stage $stage
 
 # The extraction rewrites the session's wires, so it comes after the database
 # is written.
-read_extracted 5_route
-report_clock_slack $reports_dir/5_3_eco_routed.rpt
-report_check_types -max_slew -max_capacitance -violators > $reports_dir/5_3_eco_routed_electrical.rpt
+read_extracted $stage
+report_clock_slack $reports_dir/${prefix}_routed.rpt
+report_check_types -max_slew -max_capacitance -violators > $reports_dir/${prefix}_routed_electrical.rpt
 
 # ----------------------------------------------------------------------------
 # Threshold swaps on the extracted parasitics
@@ -223,9 +313,9 @@ swap_slow_drivers CLOCK 60
 swap_slow_drivers SIGNAL 90
 set setup_swapped [setup_swaps 5 4]
 puts "eco: $setup_swapped cells to SLVT for setup, worst hold [format %.1f [worst_hold]] ps"
-set count [write_swapped_copy $original $results_dir/5_route.odb $results_dir/5_route.odb]
+set count [write_swapped_copy $original $results_dir/$stage.odb $results_dir/$stage.odb]
 puts "eco: $count masters changed in the routed database"
 
-report_clock_slack $reports_dir/5_3_eco.rpt
-report_check_types -max_slew -max_capacitance -violators > $reports_dir/5_3_eco_electrical.rpt
-report_checks -path_delay max -group_path_count 3 > $reports_dir/5_3_eco_paths.rpt
+report_clock_slack $reports_dir/$prefix.rpt
+report_check_types -max_slew -max_capacitance -violators > $reports_dir/${prefix}_electrical.rpt
+report_checks -path_delay max -group_path_count 3 > $reports_dir/${prefix}_paths.rpt

@@ -7,40 +7,67 @@ fsa_tile design review
 
 The plan was reviewed against the requirements before design work, by
 working concrete cases through it. Each finding below has its failing case,
-its severity, the fix taken and the test or run that covers it. The testbench
-runs are listed in the verification plan.
+its severity, the fix taken, the test or run that covers it and the result
+of that test or run on the current design. Figures of the layout come from
+run r14b, and the testbench runs are listed in the verification plan.
 
 .. table:: Review findings
 
-   ==== ======== ====================================================== ==================================================== =============================================
-   id   severity failing case                                           fix                                                  covered by
-   ==== ======== ====================================================== ==================================================== =============================================
-   R1   serious  export stalled over more than one epoch: a memory      a flip waits for the other memory's export,          bench ``test=stall_flips``; epoch model
-                 reopens unexported and two epochs merge                ``OVERRUN_COUNT``, epoch number latched per memory,
-                                                                        ``GRACE`` at most ``EPOCH_LENGTH`` - 1,536
-   R2   serious  a double-bit error is updated and re-encoded as a      an uncorrectable operand is not updated, the word    bench ``test=ecc``
-                 valid word, and exported as clean                      is written back poisoned, the export marks it
-   R3   serious  gated flops never see the synchronous reset, so        each domain's synchronized reset is ORed into every  gate simulation from all ones; four-state run
-                 cache entries stay pinned after reset                  clock gate enable of that domain
-   R4   serious  packets, bytes and the RTT sum wrap in a long or       saturating counts, a saturated status bit, timer     formal property ``make formal``
-                 stretched epoch                                        compared with >=
-   R5   serious  a record for an exported memory that is not yet       only the current memory and the one in grace take    bench ``test=grace``
-                 current is counted into a later epoch                  records; all others go to ``LATE_COUNT``
-   R6   serious  a record passes the closed check just before grace     closed check at the lookup, in the cycle that raises bench ``test=grace``; epoch model
-                 ends, escapes the drain and rewrites a cleared word    the in-flight count; drain covers lookup, FIFOs, pipes
-   R7   serious  eight entries drop ``md_ready`` once every nine cycles at least ten entries; 16 built                       bench ``test=workload`` (``updates_per_kcycle``)
-   R8   serious  the macro row no longer fits the core at a smaller     central gap 10 um, bus buffers in the outer channels floorplan run; floorplan check in CI
-                 cell area                                              only, row width checked against the core
-   R9   minor    the kit's SRAM model ORs writes, so clears do nothing  the project's own SRAM model in every simulation     every bench run
-   R10  minor    a hit skips the read but updates the error counters   a ``read issued`` bit qualifies the status          bench ``test=ecc`` and ``test=bursts``
-                 from stale SRAM output
-   R11  minor    a read waiting behind a write takes eight cycles       a miss waits in its FIFO while P5 holds a write to   RTL assertion in ``fsa_bank_pipe``
-                                                                        the same SRAM
-   R12  minor    the 25 fF SRAM clock pin on a leaf net breaks the      each SRAM clock pin on its own x8 leaf buffer        clock slew measurement on the routed layout
-                 60 ps clock slew
-   R13  minor    the hub is too full before the tree and repair         hub 56 um, south strip 12 um                         placement density and congestion map
-   R14  minor    a 97 um port net on a BUFx2 breaks 90 ps               bus buffers within about 60 um of their pins         transition report at both corners
-   ==== ======== ====================================================== ==================================================== =============================================
+   ==== ======== ==================================== ====================================== ================================== ==================================================
+   id   severity failing case                         fix                                    covered by                         result
+   ==== ======== ==================================== ====================================== ================================== ==================================================
+   R1   serious  export stalled over more than one    a flip waits for the other memory's    bench ``test=stall_flips``; epoch  bench passes in r14b; the epoch model finds no
+                 epoch: a memory reopens unexported   export, ``OVERRUN_COUNT``, epoch       model (``make model``)             error in 392,152 states
+                 and two epochs merge                 number latched per memory, ``GRACE``
+                                                      at most ``EPOCH_LENGTH`` - 1,536
+   R2   serious  a double-bit error is updated and    an uncorrectable operand is not        bench ``test=ecc`` and             passes in r14b
+                 re-encoded as a valid word, and      updated, the word is written back      ``test=ecc_sweep``
+                 exported as clean                    poisoned, the export marks it
+   R3   serious  gated flops never see the            each domain's synchronized reset is    gate simulation from all ones and  gate simulation passes in r14b, 24 of 24 runs on
+                 synchronous reset, so cache entries  ORed into every clock gate enable of   three random starts; four-state    the synthesized and final netlists; the four-state
+                 stay pinned after reset              that domain                            run (``check-four-state``)         run passes
+   R4   serious  packets, bytes and the RTT sum wrap  saturating counts, a saturated status  formal property ``make formal``    the proof passes by induction and fails on a merge
+                 in a long or stretched epoch         bit, timer compared with >=            (smtbmc on z3); bench              whose packet count wraps; the bench passes in r14b
+                                                                                             ``test=saturation``
+   R5   serious  a record for an exported memory that only the current memory and the one in bench ``test=grace``               passes in r14b
+                 is not yet current is counted into a grace take records; all others go to
+                 later epoch                          ``LATE_COUNT``
+   R6   serious  a record passes the closed check     closed check at the lookup, in the     bench ``test=grace``; epoch model  bench passes in r14b; epoch model as for R1
+                 just before grace ends, escapes the  cycle that raises the in-flight count;
+                 drain and rewrites a cleared word    drain covers lookup, FIFOs, pipes
+   R7   serious  eight entries drop ``md_ready`` once at least ten entries; 10 built         bench ``test=workload``            passes in r14b with 1,000 updates per 1,000 cycles
+                 every nine cycles                    (``HOT_FLOW_ENTRIES``), the floor for  (``FIGURE updates_per_kcycle``)    at 10 entries
+                                                      the nine-cycle entry window
+   R8   serious  the macro row no longer fits the     central gap 10 um, bus buffers in the  floorplan check                    passes every item on the placed tile of r14b, with
+                 core at a smaller cell area          outer channels only, row width checked (``make check-floorplan``, in CI)  bank channels of 19.12 um and the row 11.88 um
+                                                      against the core                                                          above the core
+   R9   minor    the kit's SRAM model ORs writes, so  the project's own SRAM model in every  every bench run                    passes in r14b, 12 of 12 runs
+                 clears do nothing                    simulation
+   R10  minor    a hit skips the read but updates the a ``read issued`` bit qualifies the    bench ``test=ecc`` and             passes in r14b
+                 error counters from stale SRAM       status                                 ``test=bursts``
+                 output
+   R11  minor    a read waiting behind a write takes  a miss waits in its FIFO while P5      RTL assertion in                   passes in every bench run; fails on a copy of the
+                 eight cycles                         holds a write to the same SRAM         ``fsa_bank_pipe``, checked in      pipe with one more register stage
+                                                                                             every bench run from eight cycles
+                                                                                             after a reset
+   R12  minor    the 25 fF SRAM clock pin on a leaf   each SRAM clock pin on its own x8 leaf own clock slew check               fails in r14b with 54 of 13,133 tree pins over 60
+                 net breaks the 60 ps clock slew      buffer                                 (``check-clock-slew``) on the      ps at SS (worst 93.6 ps) on the upper ``core_clk``
+                                                                                             routed tile; sign-off's clock slew nets. No SRAM clock pin or SRAM leaf buffer is
+                                                                                             at TT                              among them. Sign-off finds 3 register clock pins
+                                                                                                                                at 67.0 ps at TT, open on its pending row.
+   R13  minor    the hub is too full before the tree  hub 56 um, south strip 12 um           congestion estimate at placement;  no overflow in the estimate from r05 on, and 0
+                 and repair                                                                  detailed route                     routing violations in r14b. The fill of the hub
+                                                                                                                                and of the south strip alone was not measured.
+   R14  minor    a 97 um port net on a BUFx2 breaks   bus buffers within about 60 um of      sign-off's transition check at SS, fails in r14b on 20 data pins at SS, 15 at TT and
+                 90 ps                                their pins                             TT and FF; own transition check    12 at FF, open on its pending row. None of them is
+                                                                                                                                on a port net, and the port buffer item passes.
+   ==== ======== ==================================== ====================================== ================================== ==================================================
+
+R12 and R14 are not closed, and the fill that R13 names was not measured.
+The slow clock pins of R12 are on the upper ``core_clk`` nets and not at the
+SRAMs, but the clock slew limit is still missed. The transition misses of
+R14 lie on internal nets that the ECO stage rerouted or left. The pending
+list in ``signoff/pending`` gives the causes of both.
 
 2. Second review
 ================
@@ -50,18 +77,23 @@ as written.
 
 .. table:: Second review findings
 
-   ==== ======== ====================================================== ==================================================== =============================================
-   id   severity failing case                                           fix                                                  covered by
-   ==== ======== ====================================================== ==================================================== =============================================
-   S1   serious  a stretched epoch or a core reset moves the tile's     ``md_epoch`` output gives the current memory; the    bench ``test=stall_flips``
-                 flip away from the source's own timer, and records     source stamps records with it; ``GRACE`` covers the
-                 stamped ahead are dropped in every later epoch         source's latency
-   S2   serious  a core reset during a register read gives data 0 and   read data register not reset; ``reg_clk`` side        bench ``test=resets``
-                 lets the repeated access acknowledge the next one      latches acknowledge and data, withdraws its request,
-                                                                        starts nothing until the crossing is idle; minimum
-                                                                        core reset of five ``reg_clk`` cycles
-   S3   serious  words on the pass-through bus in the first cycles      the valid flop is not reset and follows              bench ``test=resets``
-                 after a fabric reset are lost                          ``pt_in_valid`` in every cycle
-   S4   minor    clearing ``export_enable`` during an export cuts a      ``export_enable`` and ``tile_id`` latched at the      bench ``test=export_enable``
-                 packet short                                           close of the memory
-   ==== ======== ====================================================== ==================================================== =============================================
+   ==== ======== ==================================== ====================================== ================================== ==================================================
+   id   severity failing case                         fix                                    covered by                         result
+   ==== ======== ==================================== ====================================== ================================== ==================================================
+   S1   serious  a stretched epoch or a core reset    ``md_epoch`` output gives the current  bench ``test=stall_flips``         passes in r14b
+                 moves the tile's flip away from the  memory; the source stamps records with
+                 source's own timer, and records      it; ``GRACE`` covers the source's
+                 stamped ahead are dropped in every   latency
+                 later epoch
+   S2   serious  a core reset during a register read  read data register not reset;          bench ``test=resets`` and          passes in r14b
+                 gives data 0 and lets the repeated   ``reg_clk`` side latches acknowledge   ``test=reset_csr``
+                 access acknowledge the next one      and data, withdraws its request,
+                                                      starts nothing until the crossing is
+                                                      idle; minimum core reset of five
+                                                      ``reg_clk`` cycles
+   S3   serious  words on the pass-through bus in the the valid flop is not reset and        bench ``test=resets`` and          passes in r14b
+                 first cycles after a fabric reset    follows ``pt_in_valid`` in every cycle ``test=reset_minimum``
+                 are lost
+   S4   minor    clearing ``export_enable`` during an ``export_enable`` and ``tile_id``      bench ``test=export_enable``       passes in r14b
+                 export cuts a packet short           latched at the close of the memory
+   ==== ======== ==================================== ====================================== ================================== ==================================================

@@ -334,12 +334,47 @@ sit in channel 0 and its output buffers in channel 3 (R14).
 8. Power
 ========
 
-The grid uses M1 and M2 rails, M5 and M6 straps (M5 also over the SRAMs to
-reach their M4 supply pins), M7 as via landings, and M8 and M9 straps. M8 and
-M9 carry no signal. The tile is fed from the chip's bump array, one feed
-point group a bump on the M9 straps at a 50 um pitch for each rail. Static
-drop must stay within 3 % of the supply on each rail with 2.5 mW for every
-SRAM.
+The grid is built from the rails up to M9, and the SRAMs get a closer M5
+pitch of their own to reach their M4 supply pins. M7 carries only the via
+landings of the stacks from M5 to M8, and M8 and M9 carry no signal. The
+layers are given in the table below.
+
+.. table:: Power grid
+
+   ========= ========= ======== ======== =========================================
+   layer     direction width    pitch    use
+   ========= ========= ======== ======== =========================================
+   M1, M2    east-west 0.018 um 0.54 um  rails along the rows
+   M5        north     0.12 um  5.4 um   straps, over the SRAMs at 2.16 um
+   M6        east-west 0.288 um 5.4 um   straps
+   M8        east-west 1.6 um   10.8 um  straps, reached from M5 by via stacks
+   M9        north     1.6 um   10.8 um  straps fed from the bumps
+   ========= ========= ======== ======== =========================================
+
+The core grid keeps no halo above or below an SRAM. The placement halo of
+0.54 um puts the VSS rail of the last row under the macro row on the halo's
+edge, and a grid halo there left that rail without M5 vias along each SRAM
+pair.
+
+The tile is fed from the chip's bump array, which belongs to the chip and is
+not changed to suit the tile. Each rail has its bumps on a 50 um grid, and
+the two grids are offset by half a pitch in both directions. A bump feeds
+every point of its rail's M9 straps under its 16 um pad, taken every 4 um.
+
+.. table:: Bump map assumed by the grid and the drop analysis
+
+   ====== ============================== ===================== =======
+   rail   first bump from the die's      pitch                 bumps
+          south-west corner
+   ====== ============================== ===================== =======
+   VDD    (25, 25) um                    50 um in x and y      12
+   VSS    (50, 50) um                    50 um in x and y      12
+   ====== ============================== ===================== =======
+
+The feed points are generated into ``signoff/fsa_tile_power.toml`` by
+``make power-sources``. Static drop must stay within 3 % of the supply on
+each rail, with 2.5 mW for every SRAM, and the grid aims at 2.7 % so that
+later ECO cells fit.
 
 9. Model checking
 =================

@@ -147,13 +147,39 @@ The workload takes 1,000 records in every 1,000 cycles of sustained traffic,
 which meets the specification's goal of one update a cycle. All runs together
 take about 8 s of simulation.
 
-The mutant check catches 49 of 50 mutants. The run ``test=ecc_sweep`` places
-a double error of each of the 127 even syndromes in every bank and reads it
-with an update, so a syndrome bit stuck in the correction compare of any pipe
-decoder shows as a changed data bit in an uncorrectable export word. A write
-enable stuck at 1 on one SRAM is equivalent at the ports, because a pipe read
-then clears the word that it reads, and that word is always written again in
-full six cycles later, before anything can read it. It is the only survivor.
+The mutant check catches 29 of 30 mutants drawn over all modules and 20 of
+20 in control logic (``make function`` on the current RTL, and run r14b). The
+run ``test=ecc_sweep`` places a double error of each of the 127 even
+syndromes in every bank and reads it with an update, so a syndrome bit stuck
+in the correction compare of any pipe decoder shows as a changed data bit in
+an uncorrectable export word.
+
+The survivor is the write enable of one SRAM stuck at 1
+(``g_bank[2].u_channel.g_memory[0].u_sram.we``). It is equivalent at the
+ports, and the sign-off proof cannot show this because it cuts the SRAM out.
+The mutant changes the SRAM only in a cycle in which it is enabled for a
+read, where it also writes the addressed word. The SRAM model returns the
+old word on that edge, so every read returns the same data as before, and
+the only change is that the word read becomes zero at once. Each kind of
+read writes that word again before anything else can read it:
+
+- A pipe read at P0 (a miss) is followed by the same operation's write of
+  the whole word at P6, six cycles later, to the same SRAM and address
+  (R11). A later record of the same flow finds the cache entry, which is
+  held from the lookup to the write-back, so it skips the read. The
+  exporter reads only a closed memory whose operations have drained.
+- An exporter read is followed by the exporter's write of zero to the same
+  word in the next cycle, and an export reads each word once.
+- The sweep writes every word, and the write enable is already high there.
+
+A core reset between a pipe read and its write-back leaves the word zero
+instead of its old value. The sweep after the reset writes zero to every
+word of all eight SRAMs before ``md_ready`` rises and before any export can
+start. Data read while the reset is asserted is captured by pipe and
+exporter registers, but it reaches a port only through stages whose valid
+bits the reset has cleared. The argument rests on the read-before-write
+behaviour of the project's SRAM model, which the sign-off configuration
+names.
 
 A cache entry whose count falls in every cycle looks busy while nothing is in
 flight, so misses skip it and a flow is replaced after 9 misses instead of 10.
@@ -172,7 +198,22 @@ reasonable length, or are checked elsewhere:
   counters after 2^32 events. The merge stage's saturation is covered by a
   formal property (R4).
 - The P0 to P6 distance (R11) is internal and is checked by an assertion in
-  the RTL.
+  the RTL. The stages are undefined until the core reset has acted, so the
+  assertion waits for a reset and starts eight cycles after it. Its
+  qualifier is left out of synthesis, and the synthesized netlist is byte
+  for byte the one built before the change. In 20 random starts each of ``test=workload`` and
+  ``test=resets`` (Verilator, ``+verilator+rand+reset+2``), the earlier form
+  fired before the reset in 9 of each 20 and the qualified one never. A copy
+  of the pipe with one more register stage between P5 and P6 fails it at the
+  first operation after the sweep, from a zero and from a random start.
+- The assertions in ``fsa_exporter`` are enabled by the core reset alone and
+  fire in 4 of each 20 of the same random starts, before the reset has
+  acted. A copy with the same kind of qualifier never fired in those starts
+  and still fired at 4,071 ns of ``test=stall_flips`` on an exporter that
+  takes no credits, from a zero and from a random start. That copy changed
+  the synthesized netlist (the net numbering and order, not the logic
+  checked), so the frozen RTL keeps the unqualified form until the netlist
+  changes for another reason, and the assertion fault stays listed.
 - ``STATUS.draining`` lasts fewer cycles than a register access and is not
   sampled.
 - Reset from an all-ones or random start state (R3) is covered by the gate

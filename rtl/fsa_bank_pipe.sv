@@ -361,15 +361,35 @@ module fsa_bank_pipe
   // Assertions
   // --------------------------------------------------------------------------
 
+`ifndef SYNTHESIS
+  // The stages hold random values until a reset has acted, and the checks
+  // look back six cycles. They therefore wait for a reset and start eight
+  // cycles after its last cycle.
+  logic       reset_seen     = 1'b0;
+  logic [2:0] reset_distance = '0;
+  logic       checks_enabled;
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      reset_seen     <= 1'b1;
+      reset_distance <= '0;
+    end else if (reset_distance != 3'd7) begin
+      reset_distance <= reset_distance + 3'd1;
+    end
+  end
+
+  assign checks_enabled = reset_seen & reset_distance == 3'd7;
+
   // Every operation reaches P6 exactly six cycles after it was in P0
   p0_to_p6_valid : assert property (
-    @(posedge clock) disable iff (reset)
+    @(posedge clock) disable iff (reset | ~checks_enabled)
     p6_valid == $past(p0_valid, 6)
   );
 
   p0_to_p6_operation : assert property (
-    @(posedge clock) disable iff (reset)
+    @(posedge clock) disable iff (reset | ~checks_enabled)
     ~p6_valid || {p6_memory, p6_word, p6_entry} == $past({p0_op.memory, p0_op.word, p0_op.entry}, 6)
   );
+`endif
 
 endmodule

@@ -64,6 +64,7 @@ check-floorplan: place
 	@echo "floorplan check fails on the deliberate faults as it must"
 
 include tests/signoff/signoff.mk
+include flow/handoff.mk
 
 # ---------------------------------------------------------------------------
 # Continuous integration
@@ -80,15 +81,16 @@ images: place
 # Sign-off
 # ---------------------------------------------------------------------------
 
-# Every stage from the RTL to GDS, the sign-off command and the own checks.
-# The own checks run beside the sign-off command (their log is printed after
-# it). All of them run, and the target fails if any of them fails.
+# Every stage from the RTL to GDS, the sign-off command, the own checks and
+# the hand-off views. The own checks and the views are built beside the
+# sign-off command (their log is printed after it). All of them run, and the
+# target fails if any of them fails.
 SIGNOFF_JOBS ?= 10
 OWN_CHECKS_LOG := build/fsa_tile/own_checks.log
 
 signoff: final
 	status=0; \
-	$(MAKE) -k own-checks own-checks-bad > $(OWN_CHECKS_LOG) 2>&1 & own=$$!; \
+	$(MAKE) -k own-checks own-checks-bad handoff handoff-bad > $(OWN_CHECKS_LOG) 2>&1 & own=$$!; \
 	signoff run -j $(SIGNOFF_JOBS) $(CONFIG) || status=1; \
 	wait $$own || status=1; \
 	cat $(OWN_CHECKS_LOG); \

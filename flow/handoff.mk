@@ -19,10 +19,10 @@ LIBERTY_TOLERANCE_PS := 5
 handoff: handoff-views handoff-pins handoff-checks
 
 handoff-views: $(HANDOFF_DIR)/fsa_tile.gds $(HANDOFF_DIR)/fsa_tile.lef \
-	$(foreach corner,$(MODEL_CORNERS),$(HANDOFF_DIR)/lib/fsa_tile_$(corner).lib) \
+	$(foreach corner,$(MODEL_CORNERS),$(HANDOFF_DIR)/lib/fsa_tile_$(corner).lib $(HANDOFF_DIR)/lib/fsa_tile_$(corner)_early.lib) \
 	$(HANDOFF_DIR)/netlist/fsa_tile.v \
 	$(foreach corner,$(SPEF_CORNERS),$(HANDOFF_DIR)/spef/fsa_tile_$(corner).spef) \
-	handoff-sdc
+	handoff-sdc $(HANDOFF_DIR)/clock_latency.txt
 
 handoff-checks: check-abstract check-liberty
 
@@ -71,21 +71,34 @@ $(HANDOFF_WORK)/fsa_tile_model.sdc: $(FLOW_SDC)
 	sed '/^set_driving_cell/d' $< > $@
 	! grep -q set_driving_cell $@
 
-$(HANDOFF_DIR)/lib/fsa_tile_%.lib: $(HANDOFF_ODB) $(HANDOFF_DIR)/spef/fsa_tile.spef $(MODEL_SDC) $(GRADE_SCRIPT) \
-		$(FLOW_DIR)/scripts/handoff_liberty.tcl $(FLOW_DIR)/scripts/handoff_clock_tree.tcl $(FLOW_DIR)/scripts/derate_sdf.py
-	@mkdir -p $(dir $@) $(LOGS_DIR)
-	HANDOFF_CORNER=$* HANDOFF_WORK=$(HANDOFF_WORK)/$* HANDOFF_ODB=$(HANDOFF_ODB) \
+# Each corner's session writes the late model and its early companion.
+MODEL_INPUTS := $(HANDOFF_ODB) $(HANDOFF_DIR)/spef/fsa_tile.spef $(MODEL_SDC) $(GRADE_SCRIPT) \
+	$(FLOW_DIR)/scripts/handoff_liberty.tcl $(FLOW_DIR)/scripts/handoff_clock_tree.tcl $(FLOW_DIR)/scripts/timing_corner.tcl \
+	$(FLOW_DIR)/scripts/derate_sdf.py $(FLOW_DIR)/scripts/early_model.py
+
+define liberty_models
+	@mkdir -p $(HANDOFF_DIR)/lib $(LOGS_DIR)
+	HANDOFF_CORNER=$(1) HANDOFF_WORK=$(HANDOFF_WORK)/$(1) HANDOFF_ODB=$(HANDOFF_ODB) \
 		HANDOFF_SPEF=$(HANDOFF_DIR)/spef/fsa_tile.spef HANDOFF_SDC='$(MODEL_SDC)' HANDOFF_GRADE=$(GRADE_SCRIPT) \
-		HANDOFF_LIB=$@ PYTHON_EXE=$(PYTHON_EXE) FLOW_HOME=$(FLOW_HOME) \
-		$(HANDOFF_OPENROAD) $(FLOW_DIR)/scripts/handoff_liberty.tcl > $(LOGS_DIR)/handoff_liberty_$*.log 2>&1 \
-		|| { rm -f $@; tail -5 $(LOGS_DIR)/handoff_liberty_$*.log; exit 1; }
-	grep -E "^(derate_sdf|handoff_liberty):" $(LOGS_DIR)/handoff_liberty_$*.log
+		HANDOFF_LIB=$(HANDOFF_DIR)/lib/fsa_tile_$(1).lib HANDOFF_EARLY_LIB=$(HANDOFF_DIR)/lib/fsa_tile_$(1)_early.lib \
+		PYTHON_EXE=$(PYTHON_EXE) FLOW_HOME=$(FLOW_HOME) \
+		$(HANDOFF_OPENROAD) $(FLOW_DIR)/scripts/handoff_liberty.tcl > $(LOGS_DIR)/handoff_liberty_$(1).log 2>&1 \
+		|| { rm -f $(HANDOFF_DIR)/lib/fsa_tile_$(1).lib $(HANDOFF_DIR)/lib/fsa_tile_$(1)_early.lib; \
+		     tail -5 $(LOGS_DIR)/handoff_liberty_$(1).log; exit 1; }
+	grep -E "^(derate_sdf|handoff_liberty|early_model):" $(LOGS_DIR)/handoff_liberty_$(1).log
+endef
+
+$(HANDOFF_DIR)/lib/fsa_tile_slow.lib $(HANDOFF_DIR)/lib/fsa_tile_slow_early.lib &: $(MODEL_INPUTS)
+	$(call liberty_models,slow)
+
+$(HANDOFF_DIR)/lib/fsa_tile_fast.lib $(HANDOFF_DIR)/lib/fsa_tile_fast_early.lib &: $(MODEL_INPUTS)
+	$(call liberty_models,fast)
 
 # ----------------------------------------------------------------------------
 # Scan netlists and chains
 # ----------------------------------------------------------------------------
 $(HANDOFF_DIR)/netlist/fsa_tile.v $(HANDOFF_DIR)/netlist/fsa_tile_phys.v $(HANDOFF_DIR)/netlist/scan_chains.txt &: \
-		$(HANDOFF_ODB) $(FLOW_DIR)/scripts/handoff_netlist.tcl
+		$(HANDOFF_ODB) $(FLOW_DIR)/scripts/handoff_netlist.tcl $(FLOW_DIR)/scripts/logical_netlist.tcl
 	@mkdir -p $(HANDOFF_DIR)/netlist $(LOGS_DIR)
 	HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_NETLIST_DIR=$(HANDOFF_DIR)/netlist $(HANDOFF_OPENROAD) \
 		$(FLOW_DIR)/scripts/handoff_netlist.tcl > $(LOGS_DIR)/handoff_netlist.log 2>&1 \
@@ -97,16 +110,56 @@ $(HANDOFF_DIR)/netlist/fsa_tile.v $(HANDOFF_DIR)/netlist/fsa_tile_phys.v $(HANDO
 # ----------------------------------------------------------------------------
 # The folders keep their places, so each SDC finds the grade script beside
 # it, and modes.txt lists each mode's files in the order that the sign-off
-# configuration reads them.
-handoff-sdc:
-	rm -rf $(HANDOFF_DIR)/sdc
-	mkdir -p $(HANDOFF_DIR)/sdc
+# configuration reads them. The resolved SDC of each mode and corner is
+# written beside them from a session that reads the routed tile as the
+# sign-off does.
+SDC_MODES      := func shift
+RESOLVED_SDC   := $(foreach mode,$(SDC_MODES),$(foreach corner,$(MODEL_CORNERS),$(HANDOFF_DIR)/sdc/resolved/fsa_tile_$(mode)_$(corner).sdc))
+SESSION_INPUTS := $(HANDOFF_ODB) $(HANDOFF_DIR)/spef/fsa_tile.spef $(GRADE_SCRIPT) $(PROJECT_DIR)/$(CONFIG) \
+	$(wildcard $(PROJECT_DIR)/constraints/*/*.sdc) $(FLOW_DIR)/scripts/timing_corner.tcl
+
+handoff-sdc: $(RESOLVED_SDC)
+	rm -rf $(HANDOFF_DIR)/sdc/func $(HANDOFF_DIR)/sdc/shift $(HANDOFF_DIR)/sdc/grade
 	cp -r $(PROJECT_DIR)/constraints/func $(PROJECT_DIR)/constraints/shift $(PROJECT_DIR)/constraints/grade $(HANDOFF_DIR)/sdc/
 	$(PYTHON) -c 'import sys, tomllib; \
 		[print(m["name"], *(s.removeprefix("constraints/") for s in m["sdc"])) \
 		 for m in tomllib.load(open(sys.argv[1], "rb"))["mode"]]' $(PROJECT_DIR)/$(CONFIG) > $(HANDOFF_DIR)/sdc/modes.txt
 	for file in $$(cut -d' ' -f2- $(HANDOFF_DIR)/sdc/modes.txt); do test -f $(HANDOFF_DIR)/sdc/$$file; done
+	test "$$(cut -d' ' -f1 $(HANDOFF_DIR)/sdc/modes.txt | xargs)" = "$(SDC_MODES)"
 	cat $(HANDOFF_DIR)/sdc/modes.txt
+
+# The stem is MODE_CORNER.
+$(HANDOFF_DIR)/sdc/resolved/fsa_tile_%.sdc: $(SESSION_INPUTS) $(FLOW_DIR)/scripts/handoff_sdc.tcl
+	@mkdir -p $(dir $@) $(LOGS_DIR)
+	mode=$(word 1,$(subst _, ,$*)); corner=$(word 2,$(subst _, ,$*)); \
+	sdc=$$($(CHECK_SDC) $$mode) && [ -n "$$sdc" ] || { echo "no SDC for $$mode in $(CONFIG)"; exit 1; }; \
+	HANDOFF_CORNER=$$corner HANDOFF_MODE=$$mode HANDOFF_MODE_SDC="$$sdc" HANDOFF_RESOLVED_SDC=$@ \
+		HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_SPEF=$(HANDOFF_DIR)/spef/fsa_tile.spef FLOW_HOME=$(FLOW_HOME) \
+		$(HANDOFF_OPENROAD) $(FLOW_DIR)/scripts/handoff_sdc.tcl > $(LOGS_DIR)/handoff_sdc_$*.log 2>&1 \
+		|| { rm -f $@; tail -5 $(LOGS_DIR)/handoff_sdc_$*.log; exit 1; }
+	grep "^handoff_sdc:" $(LOGS_DIR)/handoff_sdc_$*.log
+
+# ----------------------------------------------------------------------------
+# Clock insertion delay
+# ----------------------------------------------------------------------------
+# One corner a session, as for the models, in functional mode.
+$(HANDOFF_WORK)/clock_latency_%.txt: $(SESSION_INPUTS) $(FLOW_DIR)/scripts/handoff_clocks.tcl
+	@mkdir -p $(dir $@) $(LOGS_DIR)
+	sdc=$$($(CHECK_SDC) func) && [ -n "$$sdc" ] || { echo "no SDC for func in $(CONFIG)"; exit 1; }; \
+	HANDOFF_CORNER=$* HANDOFF_MODE_SDC="$$sdc" HANDOFF_CLOCK_REPORT=$@.part \
+		HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_SPEF=$(HANDOFF_DIR)/spef/fsa_tile.spef FLOW_HOME=$(FLOW_HOME) \
+		$(HANDOFF_OPENROAD) $(FLOW_DIR)/scripts/handoff_clocks.tcl > $(LOGS_DIR)/handoff_clocks_$*.log 2>&1 \
+		|| { tail -5 $(LOGS_DIR)/handoff_clocks_$*.log; exit 1; }
+	mv $@.part $@
+
+$(HANDOFF_DIR)/clock_latency.txt: $(foreach corner,$(MODEL_CORNERS),$(HANDOFF_WORK)/clock_latency_$(corner).txt)
+	{ echo "Clock insertion delay at the register clock pins of fsa_tile (ps), func mode,"; \
+	  echo "routed SPEF and long-life derates: min is the earliest early arrival, max the"; \
+	  echo "latest late arrival, mean the average of each register's midpoint."; \
+	  echo; \
+	  printf "%-7s %-11s %9s %8s %8s %8s\n" corner clock registers min mean max; \
+	  cat $^; } > $@
+	cat $@
 
 # ----------------------------------------------------------------------------
 # Abstract against the database
@@ -146,7 +199,7 @@ check-abstract-bad: $(HANDOFF_DIR)/fsa_tile.lef tests/handoff/bad_abstract.py
 # The flat run times the routed tile with its SPEF, the model's SDC and the
 # grade derates, and writes its port slack and a wrapper for the model.
 $(HANDOFF_CHECKS)/flat_%.txt: $(HANDOFF_ODB) $(HANDOFF_DIR)/spef/fsa_tile.spef $(MODEL_SDC) $(GRADE_SCRIPT) \
-		tests/handoff/flat_ports.tcl
+		tests/handoff/flat_ports.tcl $(FLOW_DIR)/scripts/timing_corner.tcl
 	@mkdir -p $(dir $@)
 	CHECK_CORNER=$* CHECK_ODB=$(HANDOFF_ODB) CHECK_SPEF=$(HANDOFF_DIR)/spef/fsa_tile.spef \
 		CHECK_SDC='$(MODEL_SDC)' CHECK_GRADE=$(GRADE_SCRIPT) CHECK_PORTS=$@.part \
@@ -155,41 +208,50 @@ $(HANDOFF_CHECKS)/flat_%.txt: $(HANDOFF_ODB) $(HANDOFF_DIR)/spef/fsa_tile.spef $
 		|| { tail -5 $(HANDOFF_CHECKS)/flat_$*.log; exit 1; }
 	mv $@.part $@
 
-# Model session of $(1) at corner $(2) against its flat run, logged to $(3)
+# Session of the late model $(1) and the early model $(2) at corner $(3)
+# against its flat run, logged to $(4)
 define liberty_session
-	CHECK_CORNER=$(2) CHECK_LIB=$(1) CHECK_WRAPPER=$(HANDOFF_CHECKS)/wrapper_$(2).v \
-		CHECK_PORTS=$(HANDOFF_CHECKS)/flat_$(2).txt CHECK_TOLERANCE_PS=$(LIBERTY_TOLERANCE_PS) \
-		$(HANDOFF_STA) tests/handoff/check_liberty.tcl > $(3) 2>&1
+	CHECK_CORNER=$(3) CHECK_LIB=$(1) CHECK_EARLY_LIB=$(2) CHECK_WRAPPER=$(HANDOFF_CHECKS)/wrapper_$(3).v \
+		CHECK_PORTS=$(HANDOFF_CHECKS)/flat_$(3).txt CHECK_TOLERANCE_PS=$(LIBERTY_TOLERANCE_PS) \
+		$(HANDOFF_STA) tests/handoff/check_liberty.tcl > $(4) 2>&1
 endef
 
-check-liberty: $(foreach corner,$(MODEL_CORNERS),$(HANDOFF_DIR)/lib/fsa_tile_$(corner).lib $(HANDOFF_CHECKS)/flat_$(corner).txt) \
+check-liberty: $(foreach corner,$(MODEL_CORNERS),$(HANDOFF_DIR)/lib/fsa_tile_$(corner).lib \
+		$(HANDOFF_DIR)/lib/fsa_tile_$(corner)_early.lib $(HANDOFF_CHECKS)/flat_$(corner).txt) \
 		tests/handoff/check_liberty.tcl
 	@status=0; \
 	for corner in $(MODEL_CORNERS); do \
-		$(call liberty_session,$(HANDOFF_DIR)/lib/fsa_tile_$$corner.lib,$$corner,$(HANDOFF_CHECKS)/liberty_$$corner.log) || status=1; \
-		grep -E "^(FAIL|NOTE|Error)" $(HANDOFF_CHECKS)/liberty_$$corner.log; \
+		$(call liberty_session,$(HANDOFF_DIR)/lib/fsa_tile_$$corner.lib,$(HANDOFF_DIR)/lib/fsa_tile_$${corner}_early.lib,$$corner,$(HANDOFF_CHECKS)/liberty_$$corner.log) || status=1; \
+		grep -E "^(FAIL|Error)" $(HANDOFF_CHECKS)/liberty_$$corner.log; \
 		grep -E "^(PASS|FAIL)  liberty_$$corner " $(HANDOFF_CHECKS)/liberty_$$corner.log || { echo "FAIL  liberty_$$corner did not finish"; status=1; }; \
 		grep -q "^PASS  liberty_$$corner " $(HANDOFF_CHECKS)/liberty_$$corner.log || status=1; \
 	done; \
 	exit $$status
 
 # A setup 30 ps longer on md_data[0], a clock-to-output 20 ps longer on
-# ex_data[0] and pt_out_valid without its arc must fail at the slow corner,
-# and so must a model that is missing. The good model lies 3 ps on the
+# ex_data[0], pt_out_valid without its arc and an early clock-to-output
+# 25 ps longer on csr_ack must fail at the slow corner, and so must a late
+# or an early model that is missing. The good models lie 3 ps on the
 # optimistic side at ex_data[0], so its fault reads about 17 ps.
-BAD_LIBERTY := $(HANDOFF_CHECKS)/bad/fsa_tile_slow.lib
+BAD_LIBERTY       := $(HANDOFF_CHECKS)/bad/fsa_tile_slow.lib
+BAD_EARLY_LIBERTY := $(HANDOFF_CHECKS)/bad/fsa_tile_slow_early.lib
+SLOW_MODELS       := $(HANDOFF_DIR)/lib/fsa_tile_slow.lib $(HANDOFF_DIR)/lib/fsa_tile_slow_early.lib
 
-check-liberty-bad: $(HANDOFF_DIR)/lib/fsa_tile_slow.lib $(HANDOFF_CHECKS)/flat_slow.txt tests/handoff/bad_liberty.py
+check-liberty-bad: $(SLOW_MODELS) $(HANDOFF_CHECKS)/flat_slow.txt tests/handoff/bad_liberty.py
 	@mkdir -p $(dir $(BAD_LIBERTY))
-	$(PYTHON) tests/handoff/bad_liberty.py --lib $< --out $(BAD_LIBERTY)
-	! $(call liberty_session,$(BAD_LIBERTY),slow,$(HANDOFF_CHECKS)/liberty_bad.log)
+	$(PYTHON) tests/handoff/bad_liberty.py --lib $(word 1,$(SLOW_MODELS)) --early-lib $(word 2,$(SLOW_MODELS)) \
+		--out $(BAD_LIBERTY) --early-out $(BAD_EARLY_LIBERTY)
+	! $(call liberty_session,$(BAD_LIBERTY),$(BAD_EARLY_LIBERTY),slow,$(HANDOFF_CHECKS)/liberty_bad.log)
 	grep -qE "^FAIL  slow +md_data\[0\] +input +setup .* difference +-30\.[0-9] ps" $(HANDOFF_CHECKS)/liberty_bad.log
 	grep -qE "^FAIL  slow +ex_data\[0\] +output setup .* difference +-1[5-9]\.[0-9] ps" $(HANDOFF_CHECKS)/liberty_bad.log
 	grep -qE "^FAIL  slow +pt_out_valid +output setup .* no arc in the model" $(HANDOFF_CHECKS)/liberty_bad.log
+	grep -qE "^FAIL  slow +csr_ack +output hold .* difference +2[0-9]\.[0-9] ps" $(HANDOFF_CHECKS)/liberty_bad.log
 	grep -qE "^FAIL  liberty_slow +[1-9][0-9]* of " $(HANDOFF_CHECKS)/liberty_bad.log
 	rm -f $(HANDOFF_CHECKS)/no_such.lib
-	! $(call liberty_session,$(HANDOFF_CHECKS)/no_such.lib,slow,$(HANDOFF_CHECKS)/liberty_missing.log)
+	! $(call liberty_session,$(HANDOFF_CHECKS)/no_such.lib,$(word 2,$(SLOW_MODELS)),slow,$(HANDOFF_CHECKS)/liberty_missing.log)
 	! grep -q "^PASS" $(HANDOFF_CHECKS)/liberty_missing.log
-	@echo "Liberty check fails on the deliberate faults and a missing model as it must"
+	! $(call liberty_session,$(word 1,$(SLOW_MODELS)),$(HANDOFF_CHECKS)/no_such.lib,slow,$(HANDOFF_CHECKS)/liberty_missing_early.log)
+	! grep -q "^PASS" $(HANDOFF_CHECKS)/liberty_missing_early.log
+	@echo "Liberty check fails on the deliberate faults and on a missing model as it must"
 
 handoff-bad: check-abstract-bad check-liberty-bad

@@ -1,35 +1,14 @@
 # ============================================================================
-# handoff_liberty.tcl : timing model of the routed tile, one corner
+# handoff_liberty.tcl : late and early timing models, one corner
 # ============================================================================
 
-set platform_dir $env(FLOW_HOME)/platforms/asap7
 set corner       $env(HANDOFF_CORNER)
 set work_dir     $env(HANDOFF_WORK)
 set flow_scripts [file dirname [info script]]
 
-set_thread_count 2
-source $platform_dir/liberty_suppressions.tcl
+source $flow_scripts/timing_corner.tcl
 file mkdir $work_dir
-
-# ----------------------------------------------------------------------------
-# Libraries of the one corner
-# ----------------------------------------------------------------------------
-# Only this corner is loaded, because with two corners in one session the
-# fast view takes the slow clock-to-output.
-if { ![dict exists {slow SS fast FF} $corner] } {
-  error "handoff_liberty: unknown corner $corner"
-}
-set corner_tag [dict get {slow SS fast FF} $corner]
-foreach {group release} {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120} {
-  foreach vt {LVT RVT SLVT} {
-    set found [glob -nocomplain $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner_tag}_nldm_${release}.lib*]
-    if { [llength $found] != 1 } {
-      error "handoff_liberty: [llength $found] Liberty files for $group $vt at $corner"
-    }
-    read_liberty [lindex $found 0]
-  }
-}
-read_liberty $platform_dir/lib/NLDM/fakeram_256x128.lib
+read_corner_libraries $corner
 
 # ----------------------------------------------------------------------------
 # Routed tile and constraints
@@ -127,6 +106,24 @@ foreach derated $derated_slacks annotated $annotated_slacks {
 puts "handoff_liberty: derated delays give the slack of the derates: $annotated_slacks"
 
 # ----------------------------------------------------------------------------
-# Timing model
+# Late and early timing models
 # ----------------------------------------------------------------------------
+# write_timing_model gives each output the late arrival of its clock edge,
+# which a chip would also read for hold. The early model is the late one
+# with every clock-to-output table moved earlier by the output's late less
+# its early arrival, both from the derated delays, and a chip reads it with
+# read_liberty -min.
+set channel [open $work_dir/output_arrivals.txt w]
+foreach port [all_outputs] {
+  set pin [sta::find_pin [get_full_name $port]]
+  set row [get_full_name $port]
+  foreach property {arrival_max_rise arrival_max_fall arrival_min_rise arrival_min_fall} {
+    lappend row [get_property $pin $property]
+  }
+  puts $channel [join $row " "]
+}
+close $channel
+
 write_timing_model -library_name fsa_tile_$corner -cell_name fsa_tile $env(HANDOFF_LIB)
+exec $env(PYTHON_EXE) $flow_scripts/early_model.py --lib $env(HANDOFF_LIB) --arrivals $work_dir/output_arrivals.txt \
+  --library-name fsa_tile_${corner}_early --out $env(HANDOFF_EARLY_LIB) >@ stdout

@@ -10,23 +10,9 @@ set chain_count 16
 # ----------------------------------------------------------------------------
 # Netlists
 # ----------------------------------------------------------------------------
-# Fill, tap and decap masters have no signal pin. The logical netlist leaves
-# them out, and the physical one keeps every cell with its supply pins.
-set physical {}
-foreach lib [[ord::get_db] getLibs] {
-  foreach master [$lib getMasters] {
-    set signals 0
-    foreach mterm [$master getMTerms] {
-      if { [$mterm getSigType] ni {POWER GROUND} } {
-        incr signals
-      }
-    }
-    if { $signals == 0 } {
-      lappend physical [$master getName]
-    }
-  }
-}
-write_verilog -remove_cells $physical $out_dir/fsa_tile.v
+# The physical netlist keeps every cell with its supply pins.
+source [file dirname [info script]]/logical_netlist.tcl
+write_logical_netlist $out_dir/fsa_tile.v
 write_verilog -include_pwr_gnd $out_dir/fsa_tile_phys.v
 
 # ----------------------------------------------------------------------------

@@ -9,7 +9,9 @@ import sys
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--lib", required=True)
+parser.add_argument("--early-lib", required=True)
 parser.add_argument("--out", required=True)
+parser.add_argument("--early-out", required=True)
 args = parser.parse_args()
 
 text = open(args.lib).read()
@@ -18,7 +20,7 @@ text = open(args.lib).read()
 def pin_group(name):
     match = re.search(r'\n    pin\("' + re.escape(name) + r'"\) \{\n.*?\n    \}\n', text, re.S)
     if not match:
-        sys.exit(f"bad_liberty: no pin {name} in {args.lib}")
+        sys.exit(f"bad_liberty: no pin {name} in the model")
     return match
 
 
@@ -49,9 +51,22 @@ replace(match, "".join(timings))
 match = pin_group("ex_data[0]")
 replace(match, shift_values(match[0], ["cell_rise", "cell_fall"], 20.0))
 
-# pt_out_valid: no arc
-match = pin_group("pt_out_valid")
-replace(match, re.sub(r"\n      timing\(\) \{.*?\n      \}", "", match[0], flags=re.S))
 
+# pt_out_valid: no arc, in both models so that they still pair
+def remove_arc(name):
+    match = pin_group(name)
+    replace(match, re.sub(r"\n      timing\(\) \{.*?\n      \}", "", match[0], flags=re.S))
+
+
+remove_arc("pt_out_valid")
 open(args.out, "w").write(text)
-print(f"bad_liberty: 3 faults written to {args.out}")
+
+# csr_ack: early clock-to-output 25 ps longer, so that hold at the chip
+# reads better than it is
+text = open(args.early_lib).read()
+remove_arc("pt_out_valid")
+match = pin_group("csr_ack")
+replace(match, shift_values(match[0], ["cell_rise", "cell_fall"], 25.0))
+open(args.early_out, "w").write(text)
+
+print(f"bad_liberty: 3 faults written to {args.out}, 2 to {args.early_out}")

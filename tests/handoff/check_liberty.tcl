@@ -6,9 +6,11 @@ set corner    $env(CHECK_CORNER)
 set tolerance $env(CHECK_TOLERANCE_PS)
 
 # ----------------------------------------------------------------------------
-# Model in a top of its own
+# Models in a top of their own
 # ----------------------------------------------------------------------------
-read_liberty $env(CHECK_LIB)
+# The late model serves setup and the early one hold, as a chip reads them.
+read_liberty -max $env(CHECK_LIB)
+read_liberty -min $env(CHECK_EARLY_LIB)
 read_verilog $env(CHECK_WRAPPER)
 link_design fsa_tile_top
 
@@ -58,9 +60,7 @@ foreach entry $flat {
 # ----------------------------------------------------------------------------
 # Comparison
 # ----------------------------------------------------------------------------
-# write_timing_model gives each output one clock-to-output figure, the late
-# one, which the chip also uses for hold. Hold at an output is therefore
-# printed with its difference and not judged. A missing arc always fails.
+# Every port's setup and hold slack is judged, and a missing arc fails.
 set failures 0
 set checks   0
 foreach entry $flat {
@@ -68,21 +68,16 @@ foreach entry $flat {
   set port [get_ports $name]
   set side [expr {$direction == "input" ? "-from" : "-to"}]
   foreach delay {max min} check {setup hold} flat_slack [list $flat_setup $flat_hold] {
+    incr checks
     set slacks [lmap path [find_timing_paths $side $port -path_delay $delay] { get_property $path slack }]
     if { [llength $slacks] == 0 } {
       puts [format "FAIL  %-6s %-17s %-6s %-5s flat %8.1f ps, no arc in the model" $corner $name $direction $check $flat_slack]
-      incr checks
       incr failures
       continue
     }
     set model_slack [tcl::mathfunc::min {*}$slacks]
     set difference  [expr {$model_slack - $flat_slack}]
-    if { $direction == "output" && $check == "hold" } {
-      set verdict NOTE
-    } else {
-      set verdict [expr {abs($difference) <= $tolerance ? "PASS" : "FAIL"}]
-      incr checks
-    }
+    set verdict     [expr {abs($difference) <= $tolerance ? "PASS" : "FAIL"}]
     if { $verdict == "FAIL" } {
       incr failures
     }

@@ -2,11 +2,8 @@
 # flat_ports.tcl : port slack of the flat routed tile, one corner
 # ============================================================================
 
-set platform_dir $env(FLOW_HOME)/platforms/asap7
-set corner       $env(CHECK_CORNER)
-
-set_thread_count 2
-source $platform_dir/liberty_suppressions.tcl
+set corner $env(CHECK_CORNER)
+source [file dirname [info script]]/../../flow/scripts/timing_corner.tcl
 
 # ----------------------------------------------------------------------------
 # Libraries, layout, constraints and parasitics
@@ -14,17 +11,7 @@ source $platform_dir/liberty_suppressions.tcl
 # One corner, read as the sign-off reads it: the kit's cells and the SRAM's
 # typical view, the committed SDC with the grade script for the corner's
 # role, clocks propagated and the extracted SPEF.
-set corner_tag [dict get {slow SS fast FF} $corner]
-foreach {group release} {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120} {
-  foreach vt {LVT RVT SLVT} {
-    set found [glob -nocomplain $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner_tag}_nldm_${release}.lib*]
-    if { [llength $found] != 1 } {
-      error "flat_ports: [llength $found] Liberty files for $group $vt at $corner"
-    }
-    read_liberty [lindex $found 0]
-  }
-}
-read_liberty $platform_dir/lib/NLDM/fakeram_256x128.lib
+read_corner_libraries $corner
 read_db $env(CHECK_ODB)
 
 set env(SIGNOFF_ROLE) $corner

@@ -54,19 +54,5 @@ puts "scan_netlist: $scan_flops scan flops, chains of [lindex $sorted 0] to [lin
 # ----------------------------------------------------------------------------
 # Netlist
 # ----------------------------------------------------------------------------
-# Taps and fill have no signal pin and no model, so they are left out.
-set physical {}
-foreach lib [[ord::get_db] getLibs] {
-  foreach master [$lib getMasters] {
-    set signals 0
-    foreach mterm [$master getMTerms] {
-      if { [$mterm getSigType] ni {POWER GROUND} } {
-        incr signals
-      }
-    }
-    if { $signals == 0 } {
-      lappend physical [$master getName]
-    }
-  }
-}
-write_verilog -remove_cells $physical $out_dir/fsa_tile.v
+source [file dirname [info script]]/../../flow/scripts/logical_netlist.tcl
+write_logical_netlist $out_dir/fsa_tile.v

@@ -6,32 +6,8 @@ set platform_dir $env(FLOW_HOME)/platforms/asap7
 set corner       $env(CHECK_CORNER)
 set mode         $env(CHECK_MODE)
 
-set_thread_count 4
-source $platform_dir/liberty_suppressions.tcl
-
-# ----------------------------------------------------------------------------
-# Libraries
-# ----------------------------------------------------------------------------
-# The platform's release of each group, as its config.mk lists them. The
-# SRAM has one typical view, which serves every corner.
-if { ![dict exists {slow SS typical TT fast FF} $corner] } {
-  error "timing_session: unknown corner $corner"
-}
-set corner_tag [dict get {slow SS typical TT fast FF} $corner]
-foreach {group release} {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120} {
-  foreach vt {LVT RVT SLVT} {
-    set found [glob -nocomplain $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner_tag}_nldm_${release}.lib*]
-    if { [llength $found] != 1 } {
-      error "timing_session: [llength $found] Liberty files for $group $vt at $corner"
-    }
-    read_liberty [lindex $found 0]
-  }
-}
-read_liberty $platform_dir/lib/NLDM/fakeram_256x128.lib
-
-if { [sta::unit_scale_abbreviation time] != "p" || [sta::unit_scale_abbreviation capacitance] != "f" } {
-  error "timing_session: Liberty units are not ps and fF"
-}
+source [file dirname [info script]]/../../flow/scripts/timing_corner.tcl
+read_corner_libraries $corner
 
 # ----------------------------------------------------------------------------
 # Layout and constraints

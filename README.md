@@ -115,7 +115,7 @@ the placed database, and the floorplan check.
 | `make synth`, `floorplan`, `pdn`, `scan`, `place`, `cts`, `grt`, `route`, `swap`, `eco`, `final` | flow stages, each saving a database in `build/fsa_tile/results/`; `swap` makes threshold swaps on the routed tile without touching a wire, and `final` fills and streams the GDS |
 | `make eco` | transition, setup and hold repair with an incremental detailed route on the swapped tile, then threshold swaps on its extraction; in the chain to GDS, and `final` reads its database |
 | `make power-sources` | bump feed points of `signoff/fsa_tile_power.toml` from the power grid |
-| `make handoff`, `handoff-bad` | GDS, abstract, timing models, scan netlists, SPEF and SDC of the final tile in `build/fsa_tile/handoff/`, the pin table of `doc/integration.rst`, and the checks of the abstract and the models, with their runs on faulty inputs |
+| `make handoff`, `handoff-bad` | GDS, abstract, late and early timing models, scan netlists, SPEF, the SDC of each mode with resolved copies for chip tools, and the clock insertion report of the final tile in `build/fsa_tile/handoff/`, the pin table of `doc/integration.rst`, and the checks of the abstract and the models (setup and hold), with their runs on faulty inputs |
 | `make own-checks`, `own-checks-bad` | the project's own checks on the final tile, and their runs on faulty inputs |
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan` | floorplan and scan targets on the placed database |

@@ -42,6 +42,7 @@ formal:
 # ---------------------------------------------------------------------------
 
 include flow/flow.mk
+include flow/reports.mk
 
 early: place
 	signoff run $(CONFIG) --early $(PLACED_ODB)

@@ -117,6 +117,7 @@ the placed database, and the floorplan check.
 | `make power-sources` | bump feed points of `signoff/fsa_tile_power.toml` from the power grid |
 | `make handoff`, `handoff-bad` | GDS, abstract, late and early timing models, scan netlists, SPEF, the SDC of each mode with resolved copies for chip tools, and the clock insertion report of the final tile in `build/fsa_tile/handoff/`, the pin table of `doc/integration.rst`, and the checks of the abstract and the models (setup and hold), with their runs on faulty inputs |
 | `make own-checks`, `own-checks-bad` | the project's own checks on the final tile, and their runs on faulty inputs |
+| `make cell-classes`, `idle-cells`, `hold-paths` | reports on a finished build: instances and area by origin and stage, cells without function in the final tile, and hold buffers by the path that they repair (`REPORT_RESULTS` may name another build's results); `make cell-classes-bad` shows that the accounting stops on an instance of unknown origin |
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan` | floorplan and scan targets on the placed database |
 | `make signoff` | the flow to GDS, `signoff run signoff/fsa_tile.toml` and every own check (4 h 40 min on 14 threads with `make signoff THREADS=14` in run r12, before the ECO stage joined the chain; in r14 the stages to GDS took 2 h 52 min on 14 threads on an otherwise quiet machine, ECO stage 52 minutes, and the sign-off 17 minutes) |

@@ -26,20 +26,89 @@ the height of the SRAM row, so that neighbouring tiles can abut on it.
 The budgets count from the mean clock arrival at the tile's registers. Every
 input is taken as driven by a BUFx2 and every output as loaded with 10 fF.
 
-2. Clocks and resets
-====================
+2. Clocks
+=========
 
-The three clocks are asynchronous to each other. In the shift mode one
-100 MHz tester clock drives all three clock ports in phase. Each reset must
-be held for the minimum time of the interface document while its clock runs.
-The resets may be released in any order.
+The three clocks are asynchronous to each other, and every path between them
+passes a two-flop synchronizer (section 3). Each clock enters on the north
+edge through a BUFx12f beside its pin, which drives the clock tree of its
+domain. The SRAM clock pins hang on the ``core_clk`` register tree, each on
+a buffer of its own.
 
-In the shift mode the register port's crossings keep the bounds that they
-have in functional use and have no hold check, because each destination is a
-synchronizer or a register that is loaded only after a synchronized handshake,
-and because with ``scan_en`` high no flop samples its data input.
+The table gives the insertion delay of each clock at its rising-edge
+register clock pins in functional mode, with the routed SPEF and the
+long-life derates, as ``make handoff`` writes it to ``clock_latency.txt``.
+The SRAM clock pins are not counted. The minimum is the earliest arrival
+with the early derates and the maximum the latest with the late ones. The
+mean is the average of each register's midpoint between the two, which is
+where the port budgets count from.
 
-3. Bring-up
+.. table:: Clock insertion delay at the registers (ps)
+
+   ====== ============== ========= ======= ======= =======
+   corner clock          registers min     mean    max
+   ====== ============== ========= ======= ======= =======
+   SS     ``core_clk``   8,037     216.6   273.8   350.6
+   SS     ``fabric_clk`` 579       184.6   246.5   299.9
+   SS     ``reg_clk``    81        73.7    84.4    95.9
+   FF     ``core_clk``   8,037     127.2   160.9   207.2
+   FF     ``fabric_clk`` 579       112.7   145.0   177.3
+   FF     ``reg_clk``    81        43.0    48.4    54.4
+   ====== ============== ========= ======= ======= =======
+
+In the shift mode one 100 MHz tester clock drives all three clock ports in
+phase. The ``reg_clk`` tree reaches its flops about 200 ps before the
+``core_clk`` tree, and the chains cross between the trees only through
+lockup latches (section 7).
+
+3. Clock-domain crossings
+=========================
+
+The tile has three crossings, and the chip must assume nothing of the
+phase or frequency ratio of the clocks beyond the periods of the
+specification.
+
+.. table:: Crossings
+
+   ================================ ============================== ==========================================
+   crossing                         from and to                    what the chip must not assume
+   ================================ ============================== ==========================================
+   register port request            ``reg_clk`` to ``core_clk``    a fixed access latency: an access takes
+                                                                   about 8 ``reg_clk`` cycles, varying with
+                                                                   the phase of the clocks
+   register port acknowledge, data  ``core_clk`` to ``reg_clk``    that ``csr_rdata`` is valid outside
+                                                                   ``csr_ack``
+   resets                           each pin to its own domain     that a reset acts at once: it acts two
+                                                                   cycles of its clock after the pin falls
+   ================================ ============================== ==========================================
+
+The pass-through stage lives in ``fabric_clk`` alone, and the record path and
+the export stream in ``core_clk`` alone. In the shift mode the register
+port's crossings keep the bounds that they have in functional use and have no
+hold check, because each destination is a synchronizer or a register that is
+loaded only after a synchronized handshake, and because with ``scan_en`` high
+no flop samples its data input.
+
+4. Resets
+=========
+
+Each reset acts on its own domain, and the resets may be released in any
+order. Each clock must run while its reset is low. The minimum lengths are
+given in the table below. The effects of each reset are given in the
+interface document, section 7.
+
+.. table:: Minimum reset lengths
+
+   ================ ==============================================
+   reset            minimum low time
+   ================ ==============================================
+   ``core_rst_n``   32 ``core_clk`` cycles and 5 ``reg_clk``
+                    cycles (25 ns)
+   ``reg_rst_n``    4 ``reg_clk`` cycles (20 ns)
+   ``fabric_rst_n`` 4 ``fabric_clk`` cycles (4 ns)
+   ================ ==============================================
+
+5. Bring-up
 ===========
 
 After the core reset, software should wait for ``STATUS.ready``, then write
@@ -56,13 +125,61 @@ an epoch stretches the next epoch and raises ``OVERRUN_COUNT``, so the
 receiver should drain one export well within the shortest epoch of 4,096
 cycles.
 
-4. Power
+6. Power
 ========
 
-The grid reaches M9. The chip's bump array feeds it through the M9 straps,
-one feed point group a bump, VDD and VSS bumps each on a 50 um grid.
+The tile has one supply, VDD at 0.7 V, with VSS. Its grid reaches M9, where
+the chip's bumps land on the tile's own straps. The grid and the drop
+analysis assume the bump map below, which belongs to the chip. Each bump
+feeds every point of its rail's M9 straps under its 16 um pad.
 
-5. Hand-off views
+.. table:: Bump map
+
+   ====== ============================== ===================== =======
+   rail   first bump from the die's      pitch                 bumps
+          south-west corner
+   ====== ============================== ===================== =======
+   VDD    (25, 25) um                    50 um in x and y      12
+   VSS    (50, 50) um                    50 um in x and y      12
+   ====== ============================== ===================== =======
+
+Static drop stays within 3 % of the supply on each rail with these bumps.
+On the tile of run r16 before its ECO stage it was 1.41 % on VDD and
+1.73 % on VSS. The power at the workload's activity (bench
+``test=workload``) was 70.7 mW in run r14b, 44.9 mW of it in the eight
+SRAMs. Both figures rest on the kit's typical-only SRAM view and are
+estimates.
+
+7. Scan
+=======
+
+The tile has full scan in 16 chains of 543 or 544 flops, stitched by
+location after placement. ``scan_en`` high selects the shift path of every
+scan flop and opens every clock gate through its test enable. In the shift
+mode one tester clock of up to 100 MHz drives ``core_clk``, ``fabric_clk``
+and ``reg_clk`` in phase. A lockup latch (DLLx1) stands wherever a chain
+passes from one clock tree to another, 17 in all, and no chain ends on the
+first stage of a synchronizer. The scan flop (SDFHx1) has only an inverted
+output, so each stage of a chain inverts the shifted data. The order of each chain, its
+``scan_in`` and ``scan_out`` ports and its latches are written to
+``netlist/scan_chains.txt`` by ``make handoff``.
+
+8. Status of the views
+======================
+
+The tile is not signed off. The README gives the sign-off verdict, the
+run that the views were built from and every check that is still open, and
+``signoff/pending`` lists each miss with its figure and cause. The views
+describe that tile as it is.
+
+Every figure that involves the SRAMs rests on the kit's typical-only SRAM
+view, with a 10 % derate at the slow corner, and is an estimate: the slack
+and the model arcs of paths through the SRAMs, their hold requirement of
+50 ps at every corner, the power at the workload and the static drop. The
+kit's single set of extraction rules serves all three corners, so the SPEF
+files differ only in name.
+
+9. Hand-off views
 =================
 
 ``make handoff`` builds the views below in ``build/fsa_tile/handoff/`` from
@@ -71,34 +188,67 @@ fill, and they are not signed off while the tile itself is not.
 
 .. table:: Hand-off views
 
-   ============================== ================================================
-   file                           contents
-   ============================== ================================================
-   ``fsa_tile.gds``               layout with fill, the GDS that sign-off reads
-   ``fsa_tile.lef``               abstract: size, pins, M9 supply pins, every
-                                  used layer blocked over the whole tile
-   ``lib/fsa_tile_slow.lib``      timing model at SS with the long-life derates
-   ``lib/fsa_tile_fast.lib``      timing model at FF with the long-life derates
-   ``netlist/fsa_tile.v``         scan netlist without fill, tap and decap cells
-   ``netlist/fsa_tile_phys.v``    scan netlist with every cell and the supplies
-   ``netlist/scan_chains.txt``    chains traced in the database, scan_in to
-                                  scan_out, with the lockup latches
-   ``spef/fsa_tile_CORNER.spef``  parasitics at the slow, typical and fast corner
-   ``sdc/``                       constraints of the ``func`` and ``shift`` modes
-                                  with the grade script beside them
-   ============================== ================================================
+   ========================================= ===============================================
+   file                                      contents
+   ========================================= ===============================================
+   ``fsa_tile.gds``                          layout with fill, the GDS that sign-off reads
+   ``fsa_tile.lef``                          abstract: size, pins, M9 supply pins, every
+                                             used layer blocked over the whole tile
+   ``lib/fsa_tile_slow.lib``                 late timing model at SS, for setup
+   ``lib/fsa_tile_slow_early.lib``           early timing model at SS, for hold
+   ``lib/fsa_tile_fast.lib``                 late timing model at FF, for setup
+   ``lib/fsa_tile_fast_early.lib``           early timing model at FF, for hold
+   ``netlist/fsa_tile.v``                    scan netlist without fill, tap and decap cells
+   ``netlist/fsa_tile_phys.v``               scan netlist with every cell and the supplies
+   ``netlist/scan_chains.txt``               chains traced in the database, scan_in to
+                                             scan_out, with the lockup latches
+   ``spef/fsa_tile_CORNER.spef``             parasitics at the slow, typical and fast corner
+   ``sdc/``                                  constraints of the ``func`` and ``shift`` modes
+                                             with the grade script beside them
+   ``sdc/resolved/fsa_tile_MODE_CORNER.sdc`` resolved constraints of each mode at the slow
+                                             and the fast corner, for chip tools
+   ``clock_latency.txt``                     clock insertion delay at the registers
+                                             (section 2)
+   ========================================= ===============================================
+
+9.1 Timing models
+-----------------
 
 The timing models are written from the functional constraints without the
 input driving cell, and with ``scan_en`` and ``scan_in`` released so that
 the scan ports are timed too. Each session loads one corner only. The
 long-life derates are folded into the delays before the model is written,
-because ``write_timing_model`` sets every derate aside. Input setup and
-hold are exact figures. The clock-to-output of each output is its late
-arrival, which the chip also reads for hold, so hold at an output port is
-optimistic. ``make handoff`` prints by how much for the ports that it
-compares (up to about 110 ps at SS and 50 ps at FF on the current tile).
-Hold at the chip's registers behind the output ports must be checked flat
-or with that margin. Paths through the SRAMs rest on the kit's
+because ``write_timing_model`` sets every derate aside and gives each output
+a single clock-to-output figure, its late arrival.
+
+The early model of a corner is the late model with every clock-to-output
+table moved earlier by the difference between the output's late and early
+arrival. On the current tile that is 40.7 to 107.7 ps at SS and 16.7 to
+49.0 ps at FF. Its input setup and hold arcs and its transition tables are
+those of the late model. A chip reads the pair of a corner as follows:
+
+.. code-block:: tcl
+
+   read_liberty -max fsa_tile_slow.lib
+   read_liberty -min fsa_tile_slow_early.lib
+
+``make handoff`` times both models of each corner in a top of their own
+against flat timing of the routed tile at 29 ports of every interface, and
+fails if any setup or hold slack differs by more than 5 ps. The table gives
+the range of the differences in ps (model less flat) on the current tile.
+
+.. table:: Models against flat timing
+
+   ====== ============ =========== ============= ============
+   corner input setup  input hold  output setup  output hold
+   ====== ============ =========== ============= ============
+   SS     0.0          0.0         +2.8 to +4.5  -0.9 to +1.0
+   FF     0.0          0.0 to +0.9 +1.0 to +2.1  -1.2 to +0.3
+   ====== ============ =========== ============= ============
+
+Run once by hand with the late model in place of the early one, the same
+comparison failed at all 14 outputs, with hold 47 to 108 ps too high at SS
+and 18 to 49 ps at FF. Paths through the SRAMs rest on the kit's
 typical-only SRAM view with its 10 % derate, so their figures are
 estimates.
 
@@ -107,16 +257,42 @@ A few ports carry no arc in the models. These are the clocks,
 which are constant. The resets carry setup only, because the SDC cuts their
 hold check.
 
+9.2 Constraints
+---------------
+
+A chip tool should read ``sdc/resolved/fsa_tile_MODE_CORNER.sdc`` for the
+mode and corner that it times. Each file is written by ``write_sdc`` from a
+session that reads the routed tile, its SPEF and the mode's files in the
+order of the sign-off configuration, as the sign-off does. It holds the
+grade's derates and limits of that corner, and every port budget carries
+the register clock pin nearest the mean clock arrival as its reference
+pin. The reference pins differ between SS and FF, which is why there is a
+file for each corner. Times are in ps and loads in fF.
+
+Note that the kit's clock gate view passes no clock in OpenSTA while
+``scan_en`` is held high, so in the ``shift`` files the mean is taken over
+the registers behind no clock gate. Their reference pins sit 19 ps
+(``core_clk``) and 42 ps (``fabric_clk``) ahead of the mean of all
+registers at SS, which the sign-off uses. Against the 3,000 ps shift
+budgets this is small, but a chip tool with the kit's view also times no
+register behind a clock gate in ``shift``.
+
+The copies in ``sdc/func``, ``sdc/shift`` and ``sdc/grade`` are the
+committed constraints. They find the mean clock arrival through the
+sign-off command's SDC procedures (``/opt/signoff/sdc.tcl``), so they can
+be read only where that command is installed, and ``sdc/modes.txt`` lists
+the files of each mode in the order that they are read.
+
+9.3 Parasitics and abstract
+---------------------------
+
 The kit's extraction rules hold one process corner, so the three SPEF files
 are one extraction under three names. The abstract blocks M9 over the
 whole tile, its supply pins included, because the bumps land on the tile's
-own M9 straps and the chip routes nothing there. The SDCs take the mean
-clock arrival at the registers from the sign-off command's SDC procedures,
-and ``sdc/modes.txt`` lists the files of each mode in the order that they
-are read.
+own M9 straps and the chip routes nothing there.
 
-6. Pin order
-============
+10. Pin order
+=============
 
 Every signal pin is a single shape on the die edge. The table gives each
 pin's edge, layer and the centre of its shape along that edge, measured

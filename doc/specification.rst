@@ -481,20 +481,20 @@ latency, and the figures are medians of each class.
 
 .. table:: Hold buffers by the path that they repair, run r14b, fast corner
 
-   ====================== ======= ========= ========= ========== =============
-   path class             buffers skew (ps) slack (ps) without    beyond need
-                                                        buffers
+   ====================== ======= ========== ========== ========== ===========
+   path class             buffers skew (ps)  slack (ps) without    beyond
+                                                        buffers    need
                                                         (ps)
-   ====================== ======= ========= ========= ========== =============
-   scan shift (Q to SI)     5,890      40.6      18.2       -7.6         2,733
-   into SRAM inputs         3,632      58.3      33.8      -45.6         1,419
-   across clock gates       1,014      46.6      19.4      -10.6           501
-   input port to register     227      21.6      33.0       -7.4           152
-   across register groups      36      54.3      23.2       -1.5            24
-   gated and ungated           26      35.0      21.4        5.2            25
-   same branch                  1      19.0      55.1       39.1             1
+   ====================== ======= ========== ========== ========== ===========
+   scan shift (Q to SI)     5,890       40.6       18.2       -7.6       2,733
+   into SRAM inputs         3,632       58.3       33.8      -45.6       1,419
+   across clock gates       1,014       46.6       19.4      -10.6         501
+   input port to register     227       21.6       33.0       -7.4         152
+   across register groups      36       54.3       23.2       -1.5          24
+   gated and ungated           26       35.0       21.4        5.2          25
+   same branch                  1       19.0       55.1       39.1           1
    total                   10,826                                        4,854
-   ====================== ======= ========= ========= ========== =============
+   ====================== ======= ========== ========== ========== ===========
 
 The slack without buffers takes every hold buffer's delay out of the path,
 and the last column counts the buffers past what brings that slack to zero.

@@ -36,6 +36,7 @@ and the router's violations in the DRC column.
    r13   8a2ba48   swap stage, sign-off  +7.0       0           +1.8    0           0     10,227
    r14a  .         ECO stage, sign-off   -24.4      -171.1      pass    0           0     .
    r14b  b0d762d   ECO stage, sign-off   +7.9       0           +8.8    0           0     10,285
+   r16   83069c0   swap stage, ir+clocks +5.2       0           +4.2    0           0     .
    ===== ========= ===================== ========== =========== ======= =========== ===== ============
 
 r11 ran the ECO stage on the tile of r10a. Its result is worse in setup and
@@ -60,3 +61,11 @@ to 20 pins, and raises the VSS drop to 3.09 %. r14b is the decisive run.
 
 r15 is a study of the clock-tree stage in scratch runs (``r15_clock_net_study.rst``);
 it changed no stage.
+
+r16 rebuilt the tile from the power grid on with VSS vias along the rail
+under the macro row, far sinks grouped by distance, no dummy loads and a
+second ECO round (``r16_grid_and_eco_rounds.rst``). Its WNS and hold are
+the flow's own extraction after the swap stage, since the sign-off judged
+only the drop and the clocks, on the swap stage's tile: VSS 1.73 % and VDD
+1.41 %, and no register clock pin over 60 ps at TT. The ECO stage stopped
+once on DRT-1231 and was run again with a retry.

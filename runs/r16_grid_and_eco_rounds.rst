@@ -1,0 +1,146 @@
+============================================================
+r16 VSS rail vias, distance-grouped far sinks, ECO round two
+============================================================
+
+1. Changes
+==========
+
+Three causes found in r14b were fixed at the stage that makes them, and the
+tile was rebuilt from the power grid on (``make route THREADS=14``, then
+``make final THREADS=14``), reusing r14b's synthesis and floorplan, whose
+inputs had not changed.
+
+- Power grid (commit 0b4dd34). The 21.7 mV VSS hot spot of r14b lay on the
+  VSS rail of the last row under the macro row, at y = 12.42 um. The
+  placement halo of 0.54 um puts that rail on the halo's edge, and the SRAM
+  grid's own halo of 0.54 um above and below each SRAM cut the core grid's
+  M5 straps short of it, so the rail had no M5 via along each SRAM pair
+  (33 um under bank 2 and 3). The core grid now keeps no halo above and
+  below the SRAMs. The rail gets its 26 via stacks, and an M6 VSS strap now
+  runs the whole width under the macro row. Nothing else in the grid moved,
+  the 577 pass-through pins kept their tracks, and the bump feed points of
+  ``make power-sources`` came out the same.
+- Clock tree (0b4dd34). The far-sink step grouped the far registers of a
+  tree buffer by count, so five registers 106 um apart (y = 26 to 132 um)
+  shared one copy, and three of them saw 67 ps at the typical corner in
+  sign-off. The step now groups them by distance (20 um from the group's
+  first register). The tree builder adds no dummy loads, and the tree
+  buffers that the step leaves without a load are removed (58).
+- ECO stage (1d24ab1, 83069c0). A second round reads the first round's
+  extraction and cuts each signal net still over 85 ps into a chain of
+  buffers on the line from its driver to its slow loads. The count of
+  pieces is the square root of the extracted transition over 50 ps, and at
+  least two. On r14b's routed tile the round found 24 such nets and made 29
+  buffers. Its detailed route, like the first round's, retries after
+  DRT-1231 (below).
+
+2. Stages
+=========
+
+The clock-tree stage gave the same timing as r14b's within a few ps, with
+fewer endpoints below hold before its repair:
+
+.. table:: Clock-tree stage, placement parasitics
+
+   ============================== =============== ===============
+   figure                         r14b            r16
+   ============================== =============== ===============
+   core_clk setup, SS             +3.9 ps         +6.2 ps
+   hold before repair, FF         -18.0 ps (136)  -17.9 ps (40)
+   far-sink copies                140             168
+   unloaded buffers removed       0               58
+   hold buffers (repair)          655 + 690       306 + 681
+   design area                    21,293 um2      21,235 um2
+   ============================== =============== ===============
+
+Global route: 0 overflow, 855,444 um (853,838 in r14b), setup -0.1 ps
+(core_clk) and -21.3 ps (fabric_clk, 20 endpoints) at SS after repair, hold
++6.6 ps at FF. The detailed route took 64.6 minutes to 0 violations after
+iteration 24 (27,509, 5,901, 4,952 and 327 after iterations 0 to 3), peak
+30.7 GB, with a rehearsal of ``make ci`` beside it. The swap stage's
+extraction gave -20.1 ps (core_clk) and -36.7 ps (fabric_clk) at SS before
+its swaps and +13.4 and +5.2 ps after them (r14b: +10.7 and +5.2), hold
++4.2 ps at FF, with 401 data pins over 90 ps at SS (411 in r14b). Its clock
+driver swaps cost 5 ps of hold and were undone.
+
+3. DRT-1231 in the ECO stage
+============================
+
+The first round's repairs matched r14b's (412 buffers in 487 nets, 69
+split nets, 5 hold buffers, 561 new or resized cells and 1,039 nets
+rerouted), and its estimate before the detailed route gave +13.5 ps of
+setup at SS and +5.1 ps of hold at FF. Its detailed route then stopped in
+the third iteration, 25 minutes in:
+
+::
+
+   [INFO DRT-0195] Start 2nd optimization iteration.
+   [ERROR DRT-1231] Pin g_bank\[0\].u_pipe.p2_op\[7\]$_DFF_P_/SI does not have access point
+   Error: eco.tcl, 285 DRT-1231
+
+The pin is a scan input beside cells that the round had placed, on a net
+that the round had not touched. The stage now catches the error, removes
+the wires of the net of each such pin and routes again, up to three times.
+
+With the retry, the stage removed the wires of ``net46316`` and started
+the detailed route again from its first iteration. That route, the second
+round and the final stage had not finished when this record was written,
+so the round's effect on the transition misses is not judged here.
+
+4. Sign-off
+===========
+
+The whole sign-off was not run on r16. To judge the grid and the tree
+before the ECO stage, the swap stage's database went through the final
+stage in a scratch folder, and ``signoff run --only ir,clocks -j 4`` judged
+that tile (33 minutes):
+
+::
+
+   FAIL  ir           2 of 3 items passed, 748 s
+           fail pending/drop/VSS: nothing fails under the pending row fsa_tile:ir:drop/VSS: remove the row
+   FAIL  clocks       22 of 23 items passed, 1293 s
+           fail pending/slew/*/TT: nothing fails under the pending row fsa_tile:clocks:slew/*/TT: remove the row
+
+   drop/VDD  pass 1.4144 % (at most 3), 9.9 mV at g_bank[3].u_channel.g_memory[1].u_sram.u_macro (213.094, 54.864)
+   drop/VSS  pass 1.7271 % (at most 3), 12.1 mV at g_bank[0].u_channel.g_memory[0].u_sram.u_macro (9.44, 54.864)
+   slew/func/TT pass 26.88 ps (at most 60), g_bank[1].u_pipe.p4_operand[92]$_DFF_P_/CLK; 0 of 8714 pins over
+
+Both checks fail only on their pending rows, which had nothing left to
+hold, and the two rows were removed. The own checks on the same tile
+(``make check-clock-slew check-clock-layers`` in the scratch clone) found
+the upper ``core_clk`` tree worse than before:
+
+::
+
+   FAIL  clock_slew_func_slow   94 of 11883 clock tree pins over 60 ps, worst 123.9 ps (extracted parasitics)
+   FAIL  clock_slew_func_fast   27 of 11883 clock tree pins over 60 ps, worst 100.5 ps (extracted parasitics)
+   FAIL  func   slow     123.9 ps  cell      clkbuf_3_2_0_core_clk_far_4/A
+   FAIL  clock_layers     95 of 509 clock nets above the leaves off M6 and M7 (1073 leaf nets)
+
+The distance grouping made 168 far copies against 140, and each copy is a
+load on a level-2 net of the upper tree, whose inputs now see up to
+124 ps at SS (94 ps in r14b). The swap stage also undid its clock driver
+swaps in r16, because they cost 5 ps of hold, where r14b kept 17 of them.
+The sign-off's electrical check judges those buffer inputs against the
+90 ps data limit, so the upper tree keeps it open whatever the ECO stage
+does on signal nets.
+
+.. table:: r14b against r16 (sign-off unless marked own check)
+
+   ======================================== ================== ==================
+   figure                                   r14b (final tile)  r16 (swap-stage
+                                                               tile)
+   ======================================== ================== ==================
+   VSS / VDD drop                           3.09 / 1.48 %      1.73 / 1.41 %
+   register clock pins over 60 ps, TT       3 (67.0 ps)        0 (26.9 ps)
+   clock tree pins over 60 ps, SS / FF      54 / 13 (93.6 ps)  94 / 27 (123.9 ps)
+   (own check)
+   clock nets off M6 and M7 (own check)     107 of 556         95 of 509
+   setup / hold, flow's extraction          +5.5 / +4.7 ps     +5.2 / +4.2 ps
+   (SS setup, FF hold)
+   ======================================== ================== ==================
+
+The drop figures rest on the typical-only SRAM view's power and are
+estimates. The r16 column is the tile before the ECO stage, whose cells add
+power, mostly away from the bottom edge that r14b's rail fed badly.

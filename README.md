@@ -12,28 +12,25 @@ the slow corner), with eight 256x128 SRAMs.
 
 ## Status
 
-The tile is **not signed off**. The figures below come from run r14b in
-`runs/`, which rebuilt the tile from an empty build folder: synthesis to
-the detailed route as in r12 and r13, the swap stage, the ECO stage of
-commit b0d762d (transition repair and splits of the slow nets with an
-estimate for every net that they make, setup and hold repair, an incremental
-detailed route, and threshold swaps on the extraction of its result), fill
-and GDS, and one whole `signoff run` of that GDS in both modes. Its verdict
-was SIGNOFF FAIL, because the VSS drop (3.09 %) failed without a pending
-row; transitions at the three corners and clock slew at the typical corner
-failed on their pending rows. With the VSS drop added to `signoff/pending`,
-a run of those three checks on the same tile found all three open on their
-rows (SIGNOFF PARTIAL, since the other checks were left out). Timing,
-routing, DRC, LVS, the grid, the gate simulations and the rest pass, and
-three own checks fail on items that `signoff/pending` lists. Every SRAM
-delay and power figure rests on the kit's typical-only view with a 10 %
-derate, so all slack, power and drop figures are estimates.
-
-A whole `make signoff` from a clean checkout (run r12, commit 9a840eb, 14
-threads, empty HOME) rebuilt the tile of the chain that ended with the swap
-stage, byte for byte the cached databases, with the verdict SIGNOFF OPEN.
-The chain now has the ECO stage in it, and r14 ran its stages from an empty
-folder as separate make targets, not as one `make signoff`.
+The tile is **not signed off**. The last whole sign-off run is r14b's
+(commit b0d762d), whose verdict was SIGNOFF FAIL on the VSS drop, with
+transitions at the three corners and clock slew at the typical corner open
+on their pending rows. Run r16 then rebuilt the tile from the power grid on
+with three fixes at their stages: VSS vias along the rail under the macro
+row, whose absence made r14b's drop; far clock sinks grouped by distance,
+no dummy loads, and no tree buffer left without a load; and a second ECO
+round that cuts the nets that the first round's extraction still finds
+over the transition limit. The sign-off judged the drop and the clocks on
+r16's tile before its ECO stage (``signoff run --only ir,clocks``): VSS
+1.73 % and VDD 1.41 %, and no register clock pin over 60 ps at TT (worst
+26.9 ps), so those two pending rows were removed. The ECO stage of r16
+stopped once on DRT-1231, gained a retry, and had not finished when these
+records were written, so the whole sign-off of r16 has not run. The own
+check of clock slew finds the upper ``core_clk`` tree worse in r16 (94 tree
+pins over 60 ps at SS, worst 123.9 ps), which also keeps sign-off's
+electrical check open. Every SRAM delay, power and drop figure rests on the
+kit's typical-only view with a 10 % derate, so all slack, power and drop
+figures are estimates.
 
 The table gives each target with its figure from the sign-off run of r14b
 unless another run is named.
@@ -43,32 +40,32 @@ unless another run is named.
 | setup at SS, func (OCV, aging, uncertainty) | met | +7.9 ps; TT +152.6 ps, FF +210.4 ps | r14b |
 | hold, func and shift | met | +19.5 ps SS, +17.5 ps TT, +8.8 ps FF | r14b |
 | setup, shift | met | +4,186 ps SS | r14b |
-| transition, data and clock | 90 ps and 60 ps | 20 data pins over at SS (worst 239 ps), 15 at TT, 12 at FF; 3 register clock pins at 67.0 ps at TT; own check 54 clock tree pins over 60 ps at SS (worst 93.6 ps) | r14b |
+| transition, data | 90 ps | 20 pins over at SS (worst 239 ps), 15 at TT, 12 at FF | r14b |
+| transition, register clock pins | 60 ps | 0 over at TT, worst 26.9 ps (was 3 at 67.0 ps in r14b) | r16, swap-stage tile |
+| clock tree pins (own check) | 60 ps | 94 over at SS (worst 123.9 ps), 27 at FF | r16, swap-stage tile |
 | detailed-route violations | 0 | 0 after the ECO stage's route (15 iterations); DRC deck 0 | r14b |
 | signal routing layers | M1 to M7, M8 and M9 supply | M2 to M7; M8 and M9 without signal wire | r14b |
-| clock nets above the leaves on M6 and M7 | only | 107 of 556 nets have wire below M6 away from pins (own check) | r14b |
-| static IR drop | 3 % per rail | VDD 1.48 %, VSS 3.09 % | r14b |
+| clock nets above the leaves on M6 and M7 | only | 95 of 509 nets have wire below M6 away from pins (own check) | r16, swap-stage tile |
+| static IR drop | 3 % per rail | VDD 1.41 %, VSS 1.73 % (r14b: 1.48 % and 3.09 %) | r16, swap-stage tile |
 | power at the workload (estimate, SRAM at typical) | . | 70.7 mW, 44.9 mW of it in the SRAMs | r14b |
 | SLVT share of cells | at most 28 % | 2.60 % (2,069 of 79,610) | r14b |
 | outline | rectangle 1.4:1, long side east-west | die 222.53 x 159.57 um, core 220.37 x 157.41 um, 1.400:1 | r14b |
+| die area | at most 35,510 um2 | 35,509 um2 | r14b |
 | starting utilization | 52 % | 52.07 % (floorplan check) | r05 |
 | scan chains | 16, balanced within one flop | 16 of 543 or 544 flops; shift simulation passes through all 16 on the final netlist | r14b |
 | sustained update rate | 1,000 per 1,000 cycles | 1,000 (bench `test=workload`) | r14b |
-| placed instances | about 48,000 | 79,610 cells after routing; 47,291 logic cells in synthesis | r14b |
+| placed instances | about 48,000, corrected to the measured size | 79,610 cells after routing; 52,285 instances in synthesis (specification, section 10) | r14b |
 | bench, coverage, mutants | pass; 90 %; 85 % and 70 % | 17 of 17 items; 99.1 % lines, 97.3 % branches; 29 of 30 and 20 of 20 | r14b |
 | gate simulation | pass | 24 of 24 from four starts each | r14b |
 | equivalence, RTL match, structure, crossings, LVS, grid, macros | pass | pass | r14b |
 
-Open: the 20 transition misses on nets that the ECO stage rerouted or left,
-whose extraction is longer than the estimate that it repaired them by (a
-second repair round on its own extraction); clock slew, which needs a
-balanced repair at the tree stage for the long upper clock nets (the study
-r15 shows that repairs after the tree builder cost setup); the VSS drop near
-the bottom edge, below the lowest row of VSS bumps, which the ECO stage's
-buffers raised past its limit; clock nets that leave M6 and M7; 23 clock
-buffers that the tree builder left without a load; the hold buffers and the
-cell count against the planned 48,000. The picture shows the final tile of
-r14b.
+Open: data transitions on long nets that the first ECO round's estimates
+under-read (the second round is in the chain and not yet judged); the upper
+``core_clk`` distribution, whose buffer inputs miss 60 ps and 90 ps; clock
+nets that leave M6 and M7; about 4,800 hold buffers beyond need, because
+the repair sessions load both corners and see more skew than the sign-off;
+the placement buffers that the timing-driven placement keeps. The picture
+shows the final tile of r14b.
 
 ## RTL freeze
 
@@ -112,15 +109,15 @@ the placed database, and the floorplan check.
 | `make cases` | directed cases in `tests/cases/` from the reference model |
 | `make bench` | testbench runs through `signoff` |
 | `make formal` | saturation proof of the record merge (smtbmc on Z3) |
-| `make synth`, `floorplan`, `pdn`, `scan`, `place`, `cts`, `grt`, `route`, `swap`, `eco`, `final` | flow stages, each saving a database in `build/fsa_tile/results/`; `swap` makes threshold swaps on the routed tile without touching a wire, and `final` fills and streams the GDS |
-| `make eco` | transition, setup and hold repair with an incremental detailed route on the swapped tile, then threshold swaps on its extraction; in the chain to GDS, and `final` reads its database |
+| `make synth`, `floorplan`, `pdn`, `scan`, `place`, `cts`, `grt`, `route`, `swap`, `eco`, `eco2`, `final` | flow stages, each saving a database in `build/fsa_tile/results/`; `swap` makes threshold swaps on the routed tile without touching a wire, and `final` fills and streams the GDS |
+| `make eco`, `eco2` | the ECO stage's two rounds: transition, setup and hold repair with an incremental detailed route on the swapped tile and threshold swaps on its extraction, then chains of buffers on the nets that this extraction still finds over the transition limit, with another incremental route, extraction and swaps; in the chain to GDS, and `final` reads the second round's database |
 | `make power-sources` | bump feed points of `signoff/fsa_tile_power.toml` from the power grid |
 | `make handoff`, `handoff-bad` | GDS, abstract, late and early timing models, scan netlists, SPEF, the SDC of each mode with resolved copies for chip tools, and the clock insertion report of the final tile in `build/fsa_tile/handoff/`, the pin table of `doc/integration.rst`, and the checks of the abstract and the models (setup and hold), with their runs on faulty inputs |
 | `make own-checks`, `own-checks-bad` | the project's own checks on the final tile, and their runs on faulty inputs |
 | `make cell-classes`, `idle-cells`, `hold-paths` | reports on a finished build: instances and area by origin and stage, cells without function in the final tile, and hold buffers by the path that they repair (`REPORT_RESULTS` may name another build's results); `make cell-classes-bad` shows that the accounting stops on an instance of unknown origin |
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan` | floorplan and scan targets on the placed database |
-| `make signoff` | the flow to GDS, `signoff run signoff/fsa_tile.toml` and every own check (4 h 40 min on 14 threads with `make signoff THREADS=14` in run r12, before the ECO stage joined the chain; in r14 the stages to GDS took 2 h 52 min on 14 threads on an otherwise quiet machine, ECO stage 52 minutes, and the sign-off 17 minutes) |
+| `make signoff` | the flow to GDS, `signoff run signoff/fsa_tile.toml`, every own check and the hand-off views with their checks (4 h 40 min on 14 threads with `make signoff THREADS=14` in run r12, before the ECO stage joined the chain; in r14 the stages to GDS took 2 h 52 min on 14 threads on an otherwise quiet machine, ECO stage 52 minutes, and the sign-off 17 minutes) |
 
 `build/` may be a link to a cache folder. Every result is rebuilt by `make`
 from committed files.

@@ -37,7 +37,8 @@ a buffer of its own.
 
 The table gives the insertion delay of each clock at its rising-edge
 register clock pins in functional mode, with the routed SPEF and the
-long-life derates, as ``make handoff`` writes it to ``clock_latency.txt``.
+long-life derates, as ``make handoff`` writes it to ``clock_latency.txt``
+for the final tile of run r14b.
 The SRAM clock pins are not counted. The minimum is the earliest arrival
 with the early derates and the maximum the latest with the late ones. The
 mean is the average of each register's midpoint between the two, which is
@@ -223,7 +224,7 @@ a single clock-to-output figure, its late arrival.
 
 The early model of a corner is the late model with every clock-to-output
 table moved earlier by the difference between the output's late and early
-arrival. On the current tile that is 40.7 to 107.7 ps at SS and 16.7 to
+arrival. On the final tile of run r14b that is 40.7 to 107.7 ps at SS and 16.7 to
 49.0 ps at FF. Its input setup and hold arcs and its transition tables are
 those of the late model. A chip reads the pair of a corner as follows:
 
@@ -235,7 +236,8 @@ those of the late model. A chip reads the pair of a corner as follows:
 ``make handoff`` times both models of each corner in a top of their own
 against flat timing of the routed tile at 29 ports of every interface, and
 fails if any setup or hold slack differs by more than 5 ps. The table gives
-the range of the differences in ps (model less flat) on the current tile.
+the range of the differences in ps (model less flat) on the final tile of
+run r14b.
 
 .. table:: Models against flat timing
 

@@ -83,9 +83,23 @@ that the round had not touched. The stage now catches the error, removes
 the wires of the net of each such pin and routes again, up to three times.
 
 With the retry, the stage removed the wires of ``net46316`` and started
-the detailed route again from its first iteration. That route, the second
-round and the final stage had not finished when this record was written,
-so the round's effect on the transition misses is not judged here.
+the detailed route again from its first iteration (7,999 and 1,612
+violations after iterations 0 and 1). It stopped in the third iteration
+again, on another scan input:
+
+::
+
+   [ERROR DRT-1231] Pin u_passthrough.pt_out_data\[439\]$_DFF_P_/SI does not have access point
+   eco: wires of _03841_ removed after DRT-1231 at u_passthrough.pt_out_data\[439\]$_DFF_P_/SI
+
+and began a third attempt, which had not passed its third iteration when
+this record was written. Each attempt costs about 25 minutes before the
+failing iteration, so the retry is no cure. Both pins are scan inputs that
+the router cannot reach in its third iteration, and the next step is to
+find why (cells that the round places beside them, or the router's own
+state after its first passes) before the route starts, rather than after.
+The second round, the final stage and the whole sign-off of r16 did not
+run, so the second round's effect on the transition misses is not judged.
 
 4. Sign-off
 ===========
@@ -140,6 +154,11 @@ does on signal nets.
    setup / hold, flow's extraction          +5.5 / +4.7 ps     +5.2 / +4.2 ps
    (SS setup, FF hold)
    ======================================== ================== ==================
+
+The picture shows the swap-stage tile of r16 after the final stage's fill,
+without its grid.
+
+.. image:: images/r16_swap_stage.png
 
 The drop figures rest on the typical-only SRAM view's power and are
 estimates. The r16 column is the tile before the ECO stage, whose cells add

@@ -67,5 +67,6 @@ under the macro row, far sinks grouped by distance, no dummy loads and a
 second ECO round (``r16_grid_and_eco_rounds.rst``). Its WNS and hold are
 the flow's own extraction after the swap stage, since the sign-off judged
 only the drop and the clocks, on the swap stage's tile: VSS 1.73 % and VDD
-1.41 %, and no register clock pin over 60 ps at TT. The ECO stage stopped
-once on DRT-1231 and was run again with a retry.
+1.41 %, and no register clock pin over 60 ps at TT. The ECO stage's
+detailed route stopped with DRT-1231 on a different scan input in each of
+two attempts, so the stages after it did not run.

@@ -23,9 +23,11 @@ round that cuts the nets that the first round's extraction still finds
 over the transition limit. The sign-off judged the drop and the clocks on
 r16's tile before its ECO stage (``signoff run --only ir,clocks``): VSS
 1.73 % and VDD 1.41 %, and no register clock pin over 60 ps at TT (worst
-26.9 ps), so those two pending rows were removed. The ECO stage of r16
-stopped once on DRT-1231, gained a retry, and had not finished when these
-records were written, so the whole sign-off of r16 has not run. The own
+26.9 ps), so those two pending rows were removed. The detailed route of
+r16's first ECO round stopped with DRT-1231 on a scan input in its third
+iteration, and again on another one after the retry that the stage gained,
+so the second round, the final stage and the whole sign-off of r16 did not
+run. The own
 check of clock slew finds the upper ``core_clk`` tree worse in r16 (94 tree
 pins over 60 ps at SS, worst 123.9 ps), which also keeps sign-off's
 electrical check open. Every SRAM delay, power and drop figure rests on the

@@ -92,8 +92,9 @@ again, on another scan input:
    [ERROR DRT-1231] Pin u_passthrough.pt_out_data\[439\]$_DFF_P_/SI does not have access point
    eco: wires of _03841_ removed after DRT-1231 at u_passthrough.pt_out_data\[439\]$_DFF_P_/SI
 
-and began a third attempt, which had not passed its third iteration when
-this record was written. Each attempt costs about 25 minutes before the
+and began a third attempt. That attempt passed the third iteration (8,694,
+2,309 and 2,127 violations after iterations 0 to 2) and was still routing
+when this record was written. Each attempt costs about 25 minutes before the
 failing iteration, so the retry is no cure. Both pins are scan inputs that
 the router cannot reach in its third iteration, and the next step is to
 find why (cells that the round places beside them, or the router's own

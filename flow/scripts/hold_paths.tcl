@@ -96,8 +96,8 @@ proc clock_branch { iterm } {
 # ----------------------------------------------------------------------------
 # Earliest clock arrival at a pin
 # ----------------------------------------------------------------------------
-# Path tags read "index corner edge clock ...", as in the sign-off helper's
-# mean arrival.
+# Path tags read "index corner edge clock ...", as in the mean arrival of the
+# sign-off command's SDC procedures.
 proc early_clock_arrival { pin clock corner } {
   set vertex  [lindex [$pin vertices] 0]
   set arrival {}

@@ -26,13 +26,12 @@ inputs had not changed.
   sign-off. The step now groups them by distance (20 um from the group's
   first register). The tree builder adds no dummy loads, and the tree
   buffers that the step leaves without a load are removed (58).
-- ECO stage (1d24ab1, 83069c0). A second round reads the first round's
+- ECO stage (1d24ab1). A second round reads the first round's
   extraction and cuts each signal net still over 85 ps into a chain of
   buffers on the line from its driver to its slow loads. The count of
   pieces is the square root of the extracted transition over 50 ps, and at
   least two. On r14b's routed tile the round found 24 such nets and made 29
-  buffers. Its detailed route, like the first round's, retries after
-  DRT-1231 (below).
+  buffers.
 
 2. Stages
 =========
@@ -79,8 +78,9 @@ the third iteration, 25 minutes in:
    Error: eco.tcl, 285 DRT-1231
 
 The pin is a scan input beside cells that the round had placed, on a net
-that the round had not touched. The stage now catches the error, removes
-the wires of the net of each such pin and routes again, up to three times.
+that the round had not touched. The stage was given a retry (commit
+83069c0): it caught the error, removed the wires of the net of each such
+pin and routed again in the same session, up to three times.
 
 With the retry, the stage removed the wires of ``net46316`` and started
 the detailed route again from its first iteration (7,999 and 1,612
@@ -93,12 +93,18 @@ again, on another scan input:
    eco: wires of _03841_ removed after DRT-1231 at u_passthrough.pt_out_data\[439\]$_DFF_P_/SI
 
 and began a third attempt. That attempt passed the third iteration (8,694,
-2,309 and 2,127 violations after iterations 0 to 2) and was still routing
-when this record was written. Each attempt costs about 25 minutes before the
-failing iteration, so the retry is no cure. Both pins are scan inputs that
-the router cannot reach in its third iteration, and the next step is to
-find why (cells that the round places beside them, or the router's own
-state after its first passes) before the route starts, rather than after.
+2,309 and 2,127 violations after iterations 0 to 2) but did not converge:
+it stayed at 1,505 to 1,514 violations from iteration 5 to iteration 27
+(688 metal spacing, 311 shorts, 278 end-of-line keep-outs and 182 cut
+spacing in the marker file of iteration 24, many of them on clock nets with
+their wider rule), and it was stopped. A route that runs again in the
+session that failed does not start clean, so the retry was taken out of
+the stage again (the stage is that of commit 1d24ab1). Both pins are scan inputs that
+the router cannot reach in its third iteration, on nets that the round did
+not touch, and no cell of the round stands within 2 um of either. The next
+step is a fresh session from the round's placed database
+(``5_3_eco_placed.odb``), either with those nets' wires removed before the
+route or with every wire removed and the global-route guides kept.
 The second round, the final stage and the whole sign-off of r16 did not
 run, so the second round's effect on the transition misses is not judged.
 

@@ -36,7 +36,7 @@ and the router's violations in the DRC column.
    r13   8a2ba48   swap stage, sign-off  +7.0       0           +1.8    0           0     10,227
    r14a  .         ECO stage, sign-off   -24.4      -171.1      pass    0           0     .
    r14b  b0d762d   ECO stage, sign-off   +7.9       0           +8.8    0           0     10,285
-   r16   83069c0   swap stage, ir+clocks +5.2       0           +4.2    0           0     .
+   r16   0b4dd34   swap stage, ir+clocks +5.2       0           +4.2    0           0     .
    ===== ========= ===================== ========== =========== ======= =========== ===== ============
 
 r11 ran the ECO stage on the tile of r10a. Its result is worse in setup and
@@ -69,4 +69,5 @@ the flow's own extraction after the swap stage, since the sign-off judged
 only the drop and the clocks, on the swap stage's tile: VSS 1.73 % and VDD
 1.41 %, and no register clock pin over 60 ps at TT. The ECO stage's
 detailed route stopped with DRT-1231 on a different scan input in each of
-two attempts, so the stages after it did not run.
+two attempts, and a third did not converge, so the stages after it did not
+run.

@@ -282,36 +282,7 @@ write_db $results_dir/${prefix}_placed.odb
 
 # The router's markers are written every fourth iteration as well, so that
 # violations that stay over many iterations can be read while it runs.
-# The router can stop with DRT-1231 on the pin of a net that was not touched
-# (in run r16 on a scan input next to new cells, in the third iteration).
-# The wires of each such pin's net are then removed too, and the route runs
-# again.
-set block [ord::get_db_block]
-for { set attempt 0 } { 1 } { incr attempt } {
-  utl::teeStringBegin
-  set failed [catch {
-    detailed_route -output_drc $reports_dir/${prefix}_drc.rpt -drc_report_iter_step 4 -verbose 1
-  } message]
-  set log [utl::teeStringEnd]
-  if { !$failed } {
-    break
-  }
-  set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
-  if { $attempt >= 3 || ![string match *DRT-1231* $message] || ![llength $pins] } {
-    error $message
-  }
-  foreach {line pin} $pins {
-    set iterm [$block findITerm $pin]
-    if { $iterm == "NULL" || [$iterm getNet] == "NULL" } {
-      error "eco: no net on $pin"
-    }
-    set wire [[$iterm getNet] getWire]
-    if { $wire != "NULL" } {
-      odb::dbWire_destroy $wire
-    }
-    puts "eco: wires of [[$iterm getNet] getName] removed after DRT-1231 at $pin"
-  }
-}
+detailed_route -output_drc $reports_dir/${prefix}_drc.rpt -drc_report_iter_step 4 -verbose 1
 check_placement -verbose
 check_antennas -report_file $reports_dir/${prefix}_antennas.rpt
 

@@ -25,9 +25,10 @@ r16's tile before its ECO stage (``signoff run --only ir,clocks``): VSS
 1.73 % and VDD 1.41 %, and no register clock pin over 60 ps at TT (worst
 26.9 ps), so those two pending rows were removed. The detailed route of
 r16's first ECO round stopped with DRT-1231 on a scan input in its third
-iteration, and again on another one after the retry that the stage gained,
-so the second round, the final stage and the whole sign-off of r16 did not
-run. The own
+iteration, and again on another one after a retry in the same session; a
+third attempt did not converge (about 1,505 violations for 20 iterations)
+and was stopped. So the second round, the final stage and the whole
+sign-off of r16 did not run. The own
 check of clock slew finds the upper ``core_clk`` tree worse in r16 (94 tree
 pins over 60 ps at SS, worst 123.9 ps), which also keeps sign-off's
 electrical check open. Every SRAM delay, power and drop figure rests on the

@@ -115,7 +115,7 @@ $(RESULTS_DIR)/5_3_swap.odb: $(RESULTS_DIR)/5_2_route.odb $(FLOW_DIR)/scripts/sw
 	$(OPENROAD_CORNERS) $(FLOW_DIR)/scripts/swap.tcl > $(LOGS_DIR)/5_3_swap.log 2>&1 \
 		|| { tail -20 $(LOGS_DIR)/5_3_swap.log; exit 1; }
 
-# Transition, setup and hold repair with an incremental detailed route, on
+# Transition, setup and hold repair with a detailed route from the guides, on
 # the extracted parasitics of the swap stage, and threshold swaps on the
 # extraction of its result. A second round cuts the nets that its own
 # extraction finds over the transition limit. The final stage reads the
@@ -129,15 +129,27 @@ OPENROAD_ECO := $(subst THREADS=$(THREADS) ,THREADS=$(ECO_THREADS) ,$(subst -thr
 eco: $(RESULTS_DIR)/5_3_eco.odb
 eco2: $(RESULTS_DIR)/5_route.odb
 
-$(RESULTS_DIR)/5_3_eco.odb: $(RESULTS_DIR)/5_3_swap.odb $(RESULTS_DIR)/5_1_grt.odb $(FLOW_DIR)/scripts/eco.tcl \
-		$(FLOW_DIR)/scripts/threshold_swaps.tcl $(FLOW_SCAN_SDC) $(COMMON)
+ECO_SCRIPTS := $(FLOW_DIR)/scripts/eco.tcl $(FLOW_SCAN_SDC) $(COMMON)
+ECO_ROUTE_SCRIPTS := $(FLOW_DIR)/scripts/eco_route.tcl $(FLOW_DIR)/scripts/threshold_swaps.tcl \
+	$(FLOW_SCAN_SDC) $(COMMON)
+
+# Each round is two sessions: the repair, which ends in a legalized database
+# with the changed nets' guides, and the detailed route of that database.
+$(RESULTS_DIR)/5_3_eco_placed.odb: $(RESULTS_DIR)/5_3_swap.odb $(RESULTS_DIR)/5_1_grt.odb $(ECO_SCRIPTS)
 	ECO_ROUND=1 $(OPENROAD_ECO) $(FLOW_DIR)/scripts/eco.tcl > $(LOGS_DIR)/5_3_eco.log 2>&1 \
 		|| { tail -20 $(LOGS_DIR)/5_3_eco.log; exit 1; }
 
-$(RESULTS_DIR)/5_route.odb: $(RESULTS_DIR)/5_3_eco.odb $(FLOW_DIR)/scripts/eco.tcl \
-		$(FLOW_DIR)/scripts/threshold_swaps.tcl $(FLOW_SCAN_SDC) $(COMMON)
+$(RESULTS_DIR)/5_3_eco.odb: $(RESULTS_DIR)/5_3_eco_placed.odb $(ECO_ROUTE_SCRIPTS)
+	ECO_ROUND=1 $(OPENROAD_ECO) $(FLOW_DIR)/scripts/eco_route.tcl > $(LOGS_DIR)/5_3_eco_route.log 2>&1 \
+		|| { tail -20 $(LOGS_DIR)/5_3_eco_route.log; exit 1; }
+
+$(RESULTS_DIR)/5_4_eco_placed.odb: $(RESULTS_DIR)/5_3_eco.odb $(ECO_SCRIPTS)
 	ECO_ROUND=2 $(OPENROAD_ECO) $(FLOW_DIR)/scripts/eco.tcl > $(LOGS_DIR)/5_4_eco.log 2>&1 \
 		|| { tail -20 $(LOGS_DIR)/5_4_eco.log; exit 1; }
+
+$(RESULTS_DIR)/5_route.odb: $(RESULTS_DIR)/5_4_eco_placed.odb $(ECO_ROUTE_SCRIPTS)
+	ECO_ROUND=2 $(OPENROAD_ECO) $(FLOW_DIR)/scripts/eco_route.tcl > $(LOGS_DIR)/5_4_eco_route.log 2>&1 \
+		|| { tail -20 $(LOGS_DIR)/5_4_eco_route.log; exit 1; }
 
 # ----------------------------------------------------------------------------
 # Bump feed points for the drop analysis

@@ -40,14 +40,6 @@ set_routing_layers -signal M2-M7 -clock M6-M7
 # The kit has one set of extraction rules. The SPEF is read for each corner,
 # because a single read leaves the fast corner on the slow one's values. The
 # swap stage changed no wire, so its extraction of the routed tile holds.
-proc read_extracted { name } {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
-  write_spef $::results_dir/$name.spef
-  foreach corner $::corner_names {
-    read_spef -corner $corner $::results_dir/$name.spef
-  }
-}
 
 foreach corner $corner_names {
   read_spef -corner $corner $results_dir/$spef
@@ -280,42 +272,5 @@ report_clock_slack $reports_dir/${prefix}_placed.rpt
 report_check_types -max_slew -max_capacitance -violators > $reports_dir/${prefix}_placed_electrical.rpt
 write_db $results_dir/${prefix}_placed.odb
 
-# The router's markers are written every fourth iteration as well, so that
-# violations that stay over many iterations can be read while it runs.
-detailed_route -output_drc $reports_dir/${prefix}_drc.rpt -drc_report_iter_step 4 -verbose 1
-check_placement -verbose
-check_antennas -report_file $reports_dir/${prefix}_antennas.rpt
-
-# ----------------------------------------------------------------------------
-# Checks and reports
-# ----------------------------------------------------------------------------
-check_supplies
-check_macros
-write_stage $stage
-
-# The extraction rewrites the session's wires, so it comes after the database
-# is written.
-read_extracted $stage
-report_clock_slack $reports_dir/${prefix}_routed.rpt
-report_check_types -max_slew -max_capacitance -violators > $reports_dir/${prefix}_routed_electrical.rpt
-
-# ----------------------------------------------------------------------------
-# Threshold swaps on the extracted parasitics
-# ----------------------------------------------------------------------------
-# The repairs above judged the nets that they made by estimates, which miss
-# the extraction by a few picoseconds on some paths (in run r14 a pass-through
-# input path ended at -2.6 ps). The swaps of the swap stage, which keep every
-# wire, close such misses on the routed tile, and are copied into a fresh
-# read of the routed database.
-source [file dirname [info script]]/threshold_swaps.tcl
-set original [instance_masters]
-swap_slow_drivers CLOCK 60
-swap_slow_drivers SIGNAL 90
-set setup_swapped [setup_swaps 5 4]
-puts "eco: $setup_swapped cells to SLVT for setup, worst hold [format %.1f [worst_hold]] ps"
-set count [write_swapped_copy $original $results_dir/$stage.odb $results_dir/$stage.odb]
-puts "eco: $count masters changed in the routed database"
-
-report_clock_slack $reports_dir/$prefix.rpt
-report_check_types -max_slew -max_capacitance -violators > $reports_dir/${prefix}_electrical.rpt
-report_checks -path_delay max -group_path_count 3 > $reports_dir/${prefix}_paths.rpt
+# The detailed route runs in a session of its own (eco_route.tcl), so that it
+# can start again from this database.

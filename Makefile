@@ -87,12 +87,14 @@ images: place
 # sign-off command (their log is printed after it). All of them run, and the
 # target fails if any of them fails.
 SIGNOFF_JOBS ?= 10
+# SIGNOFF_FLAGS=--record writes the verdict into runs/signoff.csv.
+SIGNOFF_FLAGS ?=
 OWN_CHECKS_LOG := build/fsa_tile/own_checks.log
 
 signoff: final
 	status=0; \
 	$(MAKE) -k own-checks own-checks-bad handoff handoff-bad > $(OWN_CHECKS_LOG) 2>&1 & own=$$!; \
-	signoff run -j $(SIGNOFF_JOBS) $(CONFIG) || status=1; \
+	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) $(CONFIG) || status=1; \
 	wait $$own || status=1; \
 	cat $(OWN_CHECKS_LOG); \
 	exit $$status

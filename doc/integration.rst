@@ -38,7 +38,7 @@ a buffer of its own.
 The table gives the insertion delay of each clock at its rising-edge
 register clock pins in functional mode, with the routed SPEF and the
 long-life derates, as ``make handoff`` writes it to ``clock_latency.txt``
-for the final tile of run r14b.
+for the final tile of run r16.
 The SRAM clock pins are not counted. The minimum is the earliest arrival
 with the early derates and the maximum the latest with the late ones. The
 mean is the average of each register's midpoint between the two, which is
@@ -49,12 +49,12 @@ where the port budgets count from.
    ====== ============== ========= ======= ======= =======
    corner clock          registers min     mean    max
    ====== ============== ========= ======= ======= =======
-   SS     ``core_clk``   8,037     216.6   273.8   350.6
-   SS     ``fabric_clk`` 579       184.6   246.5   299.9
-   SS     ``reg_clk``    81        73.7    84.4    95.9
-   FF     ``core_clk``   8,037     127.2   160.9   207.2
-   FF     ``fabric_clk`` 579       112.7   145.0   177.3
-   FF     ``reg_clk``    81        43.0    48.4    54.4
+   SS     ``core_clk``   8,037     224.4   273.3   336.1
+   SS     ``fabric_clk`` 579       189.9   233.9   275.6
+   SS     ``reg_clk``    81        73.0    83.7    95.1
+   FF     ``core_clk``   8,037     131.5   161.2   201.2
+   FF     ``fabric_clk`` 579       115.6   138.7   158.6
+   FF     ``reg_clk``    81        42.7    48.1    54.0
    ====== ============== ========= ======= ======= =======
 
 In the shift mode one 100 MHz tester clock drives all three clock ports in
@@ -145,10 +145,9 @@ feeds every point of its rail's M9 straps under its 16 um pad.
    ====== ============================== ===================== =======
 
 Static drop stays within 3 % of the supply on each rail with these bumps.
-On the tile of run r16 before its ECO stage it was 1.41 % on VDD and
-1.73 % on VSS. The power at the workload's activity (bench
-``test=workload``) was 70.7 mW in run r14b, 44.9 mW of it in the eight
-SRAMs. Both figures rest on the kit's typical-only SRAM view and are
+On the final tile of run r16 it was 1.41 % on VDD and 1.73 % on VSS. The
+power at the workload's activity (bench ``test=workload``) was 70.0 mW in
+the same run, 44.9 mW of it in the eight SRAMs. Both figures rest on the kit's typical-only SRAM view and are
 estimates.
 
 7. Scan
@@ -224,8 +223,8 @@ a single clock-to-output figure, its late arrival.
 
 The early model of a corner is the late model with every clock-to-output
 table moved earlier by the difference between the output's late and early
-arrival. On the final tile of run r14b that is 40.7 to 107.7 ps at SS and 16.7 to
-49.0 ps at FF. Its input setup and hold arcs and its transition tables are
+arrival. On the final tile of run r16 that is 40.4 to 110.2 ps at SS and 16.6 to
+49.1 ps at FF. Its input setup and hold arcs and its transition tables are
 those of the late model. A chip reads the pair of a corner as follows:
 
 .. code-block:: tcl
@@ -237,19 +236,19 @@ those of the late model. A chip reads the pair of a corner as follows:
 against flat timing of the routed tile at 29 ports of every interface, and
 fails if any setup or hold slack differs by more than 5 ps. The table gives
 the range of the differences in ps (model less flat) on the final tile of
-run r14b.
+run r16.
 
 .. table:: Models against flat timing
 
    ====== ============ =========== ============= ============
    corner input setup  input hold  output setup  output hold
    ====== ============ =========== ============= ============
-   SS     0.0          0.0         +2.8 to +4.5  -0.9 to +1.0
-   FF     0.0          0.0 to +0.9 +1.0 to +2.1  -1.2 to +0.3
+   SS     0.0          0.0         +2.8 to +4.4  -0.5 to +1.0
+   FF     0.0          0.0 to +0.9 +1.0 to +2.1  -0.8 to +0.3
    ====== ============ =========== ============= ============
 
-Run once by hand with the late model in place of the early one, the same
-comparison failed at all 14 outputs, with hold 47 to 108 ps too high at SS
+Run once by hand on run r14b's final tile with the late model in place of
+the early one, the same comparison failed at all 14 outputs, with hold 47 to 108 ps too high at SS
 and 18 to 49 ps at FF. Paths through the SRAMs rest on the kit's
 typical-only SRAM view with its 10 % derate, so their figures are
 estimates.

@@ -69,3 +69,14 @@ hold-paths:
 		$(REPORT_OPENROAD) $(FLOW_DIR)/scripts/hold_paths.tcl > $(REPORT_DIR)/hold_paths.log 2>&1 \
 		|| { tail -20 $(REPORT_DIR)/hold_paths.log; exit 1; }
 	cat $(REPORT_DIR)/hold_paths.rst
+
+# ----------------------------------------------------------------------------
+# Sign-off excerpt
+# ----------------------------------------------------------------------------
+# A short text of the last make signoff for runs/: RUN names the run and its
+# commit, EXCERPT the file to write.
+.PHONY: signoff-excerpt
+signoff-excerpt:
+	@test -n "$(RUN)" -a -n "$(EXCERPT)" || { echo "signoff-excerpt: give RUN=... and EXCERPT=..."; exit 1; }
+	python3 $(FLOW_DIR)/scripts/signoff_excerpt.py --report $(PROJECT_DIR)/build/signoff/fsa_tile/report.json \
+		--own-log $(BUILD_DIR)/own_checks.log --run "$(RUN)" --out $(EXCERPT)

@@ -105,14 +105,13 @@ not touch, and no cell of the round stands within 2 um of either. The next
 step is a fresh session from the round's placed database
 (``5_3_eco_placed.odb``), either with those nets' wires removed before the
 route or with every wire removed and the global-route guides kept.
-The second round, the final stage and the whole sign-off of r16 did not
-run, so the second round's effect on the transition misses is not judged.
+Section 5 gives the route that did finish, from the guides in a session
+of its own.
 
-4. Sign-off
-===========
+4. Sign-off of the swap-stage tile
+==================================
 
-The whole sign-off was not run on r16. To judge the grid and the tree
-before the ECO stage, the swap stage's database went through the final
+To judge the grid and the tree before the ECO stage, the swap stage's database went through the final
 stage in a scratch folder, and ``signoff run --only ir,clocks -j 4`` judged
 that tile (33 minutes):
 
@@ -170,3 +169,108 @@ without its grid.
 The drop figures rest on the typical-only SRAM view's power and are
 estimates. The r16 column is the tile before the ECO stage, whose cells add
 power, mostly away from the bottom edge that r14b's rail fed badly.
+
+5. ECO stage from the guides
+============================
+
+Commit 97dc3c4 split each ECO round into two sessions: the repair
+(``eco.tcl``), which ends in the legalized database ``5_3_eco_placed.odb``
+or ``5_4_eco_placed.odb`` with the guides of the changed nets, and the route
+(``eco_route.tcl``), which removes the wires of every signal and clock net
+and routes the whole tile again from the guides that the database keeps.
+The first round's placed database of section 3 was routed so, without its
+repair being run again (its content is what the split ``eco.tcl`` writes),
+and the second round then ran whole (``make eco2 THREADS=14``, with
+``5_3_eco_placed.odb`` taken as up to date).
+
+.. table:: ECO rounds of r16 (flow's extraction; SS setup, FF hold)
+
+   ================================ ===================== =====================
+   figure                           round 1               round 2
+   ================================ ===================== =====================
+   repair                           561 new or resized    24 nets over 85 ps
+                                    cells, 1,039 nets     cut by 26 buffers, 50
+                                                          nets rerouted
+   estimate before the route        +13.5 / +5.1 ps       -8.2 / +1.6 ps
+   violations after iterations 0-3  27,304, 5,944,        27,512, 5,630,
+                                    4,688, 306            4,453, 299
+   detailed route                   0 after iteration     0 after iteration
+                                    28, 56.5 min (peak    28, 57.4 min (peak
+                                    31.0 GB)              30.8 GB)
+   extraction before swaps          -6.5 (core), -9.2     -11.2 (core, 28
+                                    (fabric) / +4.3 ps    endpoints) / +2.5 ps
+   after threshold swaps            +10.4 / +1.6 ps       +6.7 / +2.5 ps
+                                    (34 cells to SLVT)    (62 cells to SLVT)
+   ================================ ===================== =====================
+
+Redrawn from the guides, the tile routes as the detailed-route stage does
+(27,509, 5,901, 4,952 and 327 after iterations 0 to 3 there). The second
+round's worst nets were those of r14b's report: ``net24036`` at 230.4 ps
+(``g_bank[0].u_pipe.p3_record[8]$_DFF_P_/D``) and ``net34336`` at
+200.4 ps were cut into three pieces, the rest into two. After it the flow's
+report at SS lists no data pin over 90 ps, only the 21 upper ``core_clk``
+buffer inputs.
+
+6. Sign-off of the final tile
+=============================
+
+``make signoff THREADS=14 SIGNOFF_FLAGS=--record`` on that build (final
+stage, sign-off, own checks and hand-off views; about 21 minutes for the
+sign-off command with ``-j 10``), at commit 97dc3c4 with ``signoff/pending`` as
+before:
+
+::
+
+   OPEN  electrical   7 of 13 items passed, 362 s
+           fail slew/func/SS: 21 pins over; worst clkbuf_3_2_0_core_clk_far_4/A 0.1162 ns (at most 0.09)
+           fail slew/func/TT: 2 pins over; worst clkbuf_3_2_0_core_clk_far_4/A 0.1034 ns (at most 0.09)
+           fail slew/func/FF: 1 pins over; worst clkbuf_3_2_0_core_clk_far_4/A 0.09941 ns (at most 0.09)
+   PASS  slack        36 of 36 items passed, 370 s
+   PASS  ir           2 of 2 items passed, 559 s
+   PASS  clocks       22 of 22 items passed, 1124 s
+   SIGNOFF OPEN fsa_tile (not signed off): 27 passed; open: electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every check but one passes, and the open one fails only on the 21 inputs
+of upper ``core_clk`` tree buffers (``clkbuf_3_*_core_clk`` and their far
+copies), in both modes; no data pin is over 90 ps at any corner. The
+pending row now says so. ``runs/r16_signoff_excerpt.txt`` holds the items
+of the timing, electrical, clock, drop, power, routing and physical checks
+and the own checks' summaries (``make signoff-excerpt``).
+
+.. table:: r14b against r16, final tiles (sign-off unless marked own check)
+
+   ======================================== ================== ==================
+   figure                                   r14b               r16
+   ======================================== ================== ==================
+   verdict                                  FAIL (VSS drop)    OPEN (electrical)
+   setup SS / TT / FF, func                 +7.9 / +152.6 /    +9.2 / +157.0 /
+                                            +210.4 ps          +210.4 ps
+   hold SS / TT / FF                        +19.5 / +17.5 /    +16.9 / +15.5 /
+                                            +8.8 ps            +6.8 ps
+   data pins over 90 ps, SS / TT / FF       20 / 15 / 12       0 / 0 / 0
+   clock buffer inputs over 90 ps, SS       (in the 20)        21 (116.2 ps)
+   register clock pins over 60 ps, TT       3 (67.0 ps)        0 (25.8 ps)
+   VSS / VDD drop                           3.09 / 1.48 %      1.73 / 1.41 %
+   power at the workload (TT)               70.7 mW            70.0 mW
+   placed cells                             79,610             79,167
+   wire length                              721,785 um         720,008 um
+   clock tree pins over 60 ps, SS / FF      54 / 13 (93.6 ps)  49 / 30 (116.2 ps)
+   (own check)
+   clock nets off M6 and M7 (own check)     107 of 556         87 of 509
+   ======================================== ================== ==================
+
+The own checks pass but for the three whose rows stand in
+``signoff/pending``: clock slew, transition (its clock part; data 0 of
+236,903 pins over 90 ps at SS and FF) and clock layers. The 16 chains
+shift on the final netlist, the SLVT share is 2.57 %, the derates read back
+in all six sessions, and the hand-off views build: the abstract matches the
+database, and both timing models are within 5 ps of flat timing at all 58
+port checks (40.4 to 110.2 ps between the late and early clock-to-output at
+SS). Each check's run on its faulty input failed as it must.
+
+.. image:: images/6_final.png
+
+The picture is r16's final tile. Slack through the SRAMs, the power and the
+drop rest on the typical-only SRAM view and are estimates. The remaining
+electrical and clock-slew misses belong to the tree builder's upper
+``core_clk`` nets, which run r17 replaces at the clock-tree stage.

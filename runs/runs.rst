@@ -37,6 +37,8 @@ and the router's violations in the DRC column.
    r14a  .         ECO stage, sign-off   -24.4      -171.1      pass    0           0     .
    r14b  b0d762d   ECO stage, sign-off   +7.9       0           +8.8    0           0     10,285
    r16   0b4dd34   swap stage, ir+clocks +5.2       0           +4.2    0           0     .
+   r16   97dc3c4   ECO rounds, sign-off  +9.2       0           +6.8    0           0     10,220
+   r17   .         clock tree trials     +4.6       0           -1.4    0 (GR)      .     .
    ===== ========= ===================== ========== =========== ======= =========== ===== ============
 
 r11 ran the ECO stage on the tile of r10a. Its result is worse in setup and
@@ -71,3 +73,13 @@ only the drop and the clocks, on the swap stage's tile: VSS 1.73 % and VDD
 detailed route stopped with DRT-1231 on a different scan input in each of
 two attempts, and a third did not converge, so the stages after it did not
 run.
+Its second row is the same tile after the ECO stage from the guides
+(commit 97dc3c4, both rounds routed in a session of their own) and the
+whole ``make signoff``: SIGNOFF OPEN, with every check passing but the
+electrical one, which fails only on 21 inputs of the tree builder's upper
+``core_clk`` buffers. No data pin is over 90 ps. r16 is the decisive run.
+
+r17 tried the clock-tree stage on r16's placement with clock net splits, a
+designed upper distribution and a latency balance (``r17_clock_distribution.rst``):
+its row gives the stage's own figures on placement parasitics (hold at FF,
+38 endpoints before the later stages' repair). The tree is not routed yet.

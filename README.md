@@ -12,63 +12,66 @@ the slow corner), with eight 256x128 SRAMs.
 
 ## Status
 
-The tile is **not signed off**. The last whole sign-off run is r14b's
-(commit b0d762d), whose verdict was SIGNOFF FAIL on the VSS drop, with
-transitions at the three corners and clock slew at the typical corner open
-on their pending rows. Run r16 then rebuilt the tile from the power grid on
-with three fixes at their stages: VSS vias along the rail under the macro
-row, whose absence made r14b's drop; far clock sinks grouped by distance,
-no dummy loads, and no tree buffer left without a load; and a second ECO
-round that cuts the nets that the first round's extraction still finds
-over the transition limit. The sign-off judged the drop and the clocks on
-r16's tile before its ECO stage (``signoff run --only ir,clocks``): VSS
-1.73 % and VDD 1.41 %, and no register clock pin over 60 ps at TT (worst
-26.9 ps), so those two pending rows were removed. The detailed route of
-r16's first ECO round stopped with DRT-1231 on a scan input in its third
-iteration, and again on another one after a retry in the same session; a
-third attempt did not converge (about 1,505 violations for 20 iterations)
-and was stopped. So the second round, the final stage and the whole
-sign-off of r16 did not run. The own
-check of clock slew finds the upper ``core_clk`` tree worse in r16 (94 tree
-pins over 60 ps at SS, worst 123.9 ps), which also keeps sign-off's
-electrical check open. Every SRAM delay, power and drop figure rests on the
-kit's typical-only view with a 10 % derate, so all slack, power and drop
-figures are estimates.
+The tile is **not signed off**. The last whole sign-off run is r16's
+(commit 97dc3c4, `make signoff THREADS=14 SIGNOFF_FLAGS=--record`), whose
+verdict was **SIGNOFF OPEN**: 27 checks pass, and the electrical check
+fails only on its pending row, at 21 inputs of the tree builder's upper
+`core_clk` buffers (worst 116.2 ps at SS against 90 ps; 2 at TT, 1 at FF).
+No data pin is over 90 ps at any corner. Setup, hold, the drop of both
+rails, the clocks at the typical corner, DRC, LVS, equivalence and the gate
+simulations pass. Three own checks stay open on their pending rows: clock
+slew (49 tree pins over 60 ps at SS, 30 at FF), the clock part of
+transition (the same pins), and clock layers (87 of 509 upper clock nets
+with wire below M6). All are the clock tree's.
 
-The table gives each target with its figure from the sign-off run of r14b
-unless another run is named.
+Run r17 changed the clock-tree stage for that cause: clock nets that the
+stage's own estimate finds over 50 ps are cut by copies of their drivers,
+the buffers above the gates and group buffers are replaced by a designed
+distribution, and the top sinks are balanced to within 30 ps. On r16's
+placement the estimate then finds no clock pin over 60 ps (101 before),
+for 745 more hold buffers at that stage. The new tree has not been routed,
+so its extracted slew and the sign-off are not judged yet.
+
+Every SRAM delay, power and drop figure rests on the kit's typical-only
+view with a 10 % derate, so all slack, power and drop figures are
+estimates.
+
+The table gives each target with its figure from the sign-off run of r16
+(final tile) unless another run is named.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup at SS, func (OCV, aging, uncertainty) | met | +7.9 ps; TT +152.6 ps, FF +210.4 ps | r14b |
-| hold, func and shift | met | +19.5 ps SS, +17.5 ps TT, +8.8 ps FF | r14b |
-| setup, shift | met | +4,186 ps SS | r14b |
-| transition, data | 90 ps | 20 pins over at SS (worst 239 ps), 15 at TT, 12 at FF | r14b |
-| transition, register clock pins | 60 ps | 0 over at TT, worst 26.9 ps (was 3 at 67.0 ps in r14b) | r16, swap-stage tile |
-| clock tree pins (own check) | 60 ps | 94 over at SS (worst 123.9 ps), 27 at FF | r16, swap-stage tile |
-| detailed-route violations | 0 | 0 after the ECO stage's route (15 iterations); DRC deck 0 | r14b |
-| signal routing layers | M1 to M7, M8 and M9 supply | M2 to M7; M8 and M9 without signal wire | r14b |
-| clock nets above the leaves on M6 and M7 | only | 95 of 509 nets have wire below M6 away from pins (own check) | r16, swap-stage tile |
-| static IR drop | 3 % per rail | VDD 1.41 %, VSS 1.73 % (r14b: 1.48 % and 3.09 %) | r16, swap-stage tile |
-| power at the workload (estimate, SRAM at typical) | . | 70.7 mW, 44.9 mW of it in the SRAMs | r14b |
-| SLVT share of cells | at most 28 % | 2.60 % (2,069 of 79,610) | r14b |
-| outline | rectangle 1.4:1, long side east-west | die 222.53 x 159.57 um, core 220.37 x 157.41 um, 1.400:1 | r14b |
-| die area | at most 35,510 um2 | 35,509 um2 | r14b |
+| setup at SS, func (OCV, aging, uncertainty) | met | +9.2 ps; TT +157.0 ps, FF +210.4 ps | r16 |
+| hold, func and shift | met | +16.9 ps SS, +15.5 ps TT, +6.8 ps FF | r16 |
+| setup, shift | met | +4,278.8 ps SS | r16 |
+| transition, data | 90 ps | 0 pins over at SS, TT and FF | r16 |
+| transition, clock buffer inputs | 90 ps | 21 over at SS (worst 116.2 ps), 2 at TT, 1 at FF | r16 |
+| transition, register clock pins | 60 ps | 0 over at TT, worst 25.8 ps | r16 |
+| clock tree pins (own check) | 60 ps | 49 over at SS (worst 116.2 ps), 30 at FF; 0 over at SS in the clock-tree stage's estimate of r17 | r16, r17 |
+| detailed-route violations | 0 | 0 after each ECO round's route (iteration 28); DRC deck passes (74 of 368 windows drawn) | r16 |
+| signal routing layers | M1 to M7, M8 and M9 supply | M2 to M7; M8 and M9 without signal wire | r16 |
+| clock nets above the leaves on M6 and M7 | only | 87 of 509 nets have wire below M6 away from pins (own check) | r16 |
+| static IR drop | 3 % per rail | VDD 1.41 %, VSS 1.73 % | r16 |
+| power at the workload (estimate, SRAM at typical) | . | 70.0 mW, 44.9 mW of it in the SRAMs | r16 |
+| SLVT share of cells | at most 28 % | 2.57 % (2,031 of 79,167) | r16 |
+| outline | rectangle 1.4:1, long side east-west | die 222.53 x 159.57 um, core 220.37 x 157.41 um, 1.400:1 | r16 |
+| die area | at most 35,510 um2 | 35,509 um2 | r16 |
 | starting utilization | 52 % | 52.07 % (floorplan check) | r05 |
-| scan chains | 16, balanced within one flop | 16 of 543 or 544 flops; shift simulation passes through all 16 on the final netlist | r14b |
-| sustained update rate | 1,000 per 1,000 cycles | 1,000 (bench `test=workload`) | r14b |
-| placed instances | about 48,000, corrected to the measured size | 79,610 cells after routing; 52,285 instances in synthesis (specification, section 10) | r14b |
-| bench, coverage, mutants | pass; 90 %; 85 % and 70 % | 17 of 17 items; 99.1 % lines, 97.3 % branches; 29 of 30 and 20 of 20 | r14b |
-| gate simulation | pass | 24 of 24 from four starts each | r14b |
-| equivalence, RTL match, structure, crossings, LVS, grid, macros | pass | pass | r14b |
+| scan chains | 16, balanced within one flop | 16 of 543 or 544 flops; shift simulation passes through all 16 on the final netlist | r16 |
+| sustained update rate | 1,000 per 1,000 cycles | 1,000 (bench `test=workload`) | r16 |
+| placed instances | about 48,000, corrected to the measured size | 79,167 cells after routing; 52,277 instances in synthesis (specification, section 10) | r16 |
+| bench, coverage, mutants | pass; 90 %; 85 % and 70 % | 17 of 17 items; 99.1 % lines, 97.3 % branches; 29 of 30 and 20 of 20 | r16 |
+| gate simulation | pass | 24 of 24 from four starts each | r16 |
+| equivalence, RTL match, structure, crossings, LVS, grid, macros | pass | pass | r16 |
+| hand-off views | build and agree | abstract matches the database; timing models within 5 ps of flat timing at 58 port checks per corner | r16 |
 
-Open: data transitions on long nets that the first ECO round's estimates
-under-read (the second round is in the chain and not yet judged); the upper
-``core_clk`` distribution, whose buffer inputs miss 60 ps and 90 ps; clock
-nets that leave M6 and M7; about 4,800 hold buffers beyond need, because
-the repair sessions load both corners and see more skew than the sign-off;
-the placement buffers that the timing-driven placement keeps. The picture
-shows the final tile of r14b.
+Open: the upper `core_clk` distribution on a routed tile (r17's stage,
+not yet routed) for the electrical, clock-slew and transition misses; clock
+nets that leave M6 and M7; hold buffers beyond need, because the repair
+sessions load both corners and see more skew than the sign-off; the
+placement buffers that the timing-driven placement keeps; release 1.0,
+which needs SIGNOFF PASS from a clean checkout. The picture shows the final
+tile of r16; `runs/r16_signoff_excerpt.txt` holds the sign-off's items.
 
 ## RTL freeze
 
@@ -113,14 +116,15 @@ the placed database, and the floorplan check.
 | `make bench` | testbench runs through `signoff` |
 | `make formal` | saturation proof of the record merge (smtbmc on Z3) |
 | `make synth`, `floorplan`, `pdn`, `scan`, `place`, `cts`, `grt`, `route`, `swap`, `eco`, `eco2`, `final` | flow stages, each saving a database in `build/fsa_tile/results/`; `swap` makes threshold swaps on the routed tile without touching a wire, and `final` fills and streams the GDS |
-| `make eco`, `eco2` | the ECO stage's two rounds: transition, setup and hold repair with an incremental detailed route on the swapped tile and threshold swaps on its extraction, then chains of buffers on the nets that this extraction still finds over the transition limit, with another incremental route, extraction and swaps; in the chain to GDS, and `final` reads the second round's database |
+| `make eco`, `eco2` | the ECO stage's two rounds, each a repair session and a route session: transition, setup and hold repair on the swapped tile, a detailed route of the whole tile from the guides and threshold swaps on its extraction; then chains of buffers on the nets that this extraction still finds over the transition limit, with another route from the guides, extraction and swaps; in the chain to GDS, and `final` reads the second round's database |
 | `make power-sources` | bump feed points of `signoff/fsa_tile_power.toml` from the power grid |
 | `make handoff`, `handoff-bad` | GDS, abstract, late and early timing models, scan netlists, SPEF, the SDC of each mode with resolved copies for chip tools, and the clock insertion report of the final tile in `build/fsa_tile/handoff/`, the pin table of `doc/integration.rst`, and the checks of the abstract and the models (setup and hold), with their runs on faulty inputs |
 | `make own-checks`, `own-checks-bad` | the project's own checks on the final tile, and their runs on faulty inputs |
+| `make signoff-excerpt RUN=... EXCERPT=...` | a short text of the last `make signoff` for `runs/`: the sign-off's verdict and items and the own checks' summaries |
 | `make cell-classes`, `idle-cells`, `hold-paths` | reports on a finished build: instances and area by origin and stage, cells without function in the final tile, and hold buffers by the path that they repair (`REPORT_RESULTS` may name another build's results); `make cell-classes-bad` shows that the accounting stops on an instance of unknown origin |
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan` | floorplan and scan targets on the placed database |
-| `make signoff` | the flow to GDS, `signoff run signoff/fsa_tile.toml`, every own check and the hand-off views with their checks (4 h 40 min on 14 threads with `make signoff THREADS=14` in run r12, before the ECO stage joined the chain; in r14 the stages to GDS took 2 h 52 min on 14 threads on an otherwise quiet machine, ECO stage 52 minutes, and the sign-off 17 minutes) |
+| `make signoff` | the flow to GDS, `signoff run signoff/fsa_tile.toml`, every own check and the hand-off views with their checks (4 h 40 min on 14 threads with `make signoff THREADS=14` in run r12, before the ECO stage joined the chain; in r14 the stages to GDS took 2 h 52 min on 14 threads on an otherwise quiet machine, ECO stage 52 minutes, and the sign-off 17 minutes; in r16 each ECO round's route took 57 minutes, and the sign-off 21; `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`) |
 
 `build/` may be a link to a cache folder. Every result is rebuilt by `make`
 from committed files.

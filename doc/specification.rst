@@ -281,15 +281,40 @@ M6 and M7 only. The SRAM clock pins (25 fF each) are taken off the tree
 before clock tree synthesis and hung on the core tree after it, each on its
 own leaf buffer of at least x8 (R12).
 
-The core tree is a single tree whose sinks are the clock gates and one buffer
-for each group of about 150 ungated registers, grouped by location. A gate
-with more than 300 registers (the exporter data and the pass-through data) is
-copied once for each such group, so that every sink drives a subtree of
-similar size. Below each sink the tree builder makes two to four levels, and
-a shallower subtree gets buffers in front until the levels match. A tree
-buffer whose sinks lie more than 20 um away gets a copy for the far ones, at
-the same level. Each clock port drives the tree through a BUFx12f beside its
-pin.
+The core tree has two parts. Its top sinks are the clock gates and one
+buffer for each group of about 150 ungated registers, grouped by location;
+a gate with more than 300 registers (the exporter data and the pass-through
+data) is copied once for each such group. Below each top sink the tree
+builder makes two to four levels, and a tree buffer whose sinks lie more
+than 20 um away gets a copy for the far ones, at the same level. Every
+clock net below the top sinks whose estimated slew at SS exceeds 50 ps is
+then cut in two: a copy of its driver, fed from the driver's inputs, drives
+the half of the loads beyond the median of the longer side of their box,
+so no register changes level. A net with one load gets the next size of
+its driver instead.
+
+Above the top sinks the distribution is designed. From each clock port's
+BUFx12f, repeaters at most 50 um apart lead to a hub BUFx12f at the
+centroid of the top sinks. Below the hub each level halves the sinks by
+the median of the longer side of their box and puts a BUFx12f at each
+half's centroid, down to taps of about four sinks: five levels and 63
+buffers for the 80 top sinks of ``core_clk``, one level for the five of
+``fabric_clk``. Every top sink is then the same number of buffers below its
+port. Each top sink whose registers are clocked more than 30 ps before the
+latest sink's gets a BUFx4f in front, a pass at a time, until it is within
+30 ps.
+
+The spans follow from the 60 ps clock limit with the clock wires at M5's
+values (19.3 ohm and 0.17 fF per um), which the stage estimates and which
+matched the extraction of r16's upper nets within 8 ps. A BUFx12f driving
+one BUFx12f input over 34 um gives 19.6 ps at the load at SS; over a net of
+two loads 43 x 58 um apart, 43.1 ps. The wire's own delay grows with the
+square of its length, so a branch of about 100 um from its driver reaches
+the limit, and the distribution keeps each net to two loads and each
+branch to about 60 um or less; the repeaters of the feed stand 50 um
+apart. Below the taps the 50 ps target of the splits leaves 10 ps for the
+nets that the estimate under-reads (up to 20 ps on a few lower nets of
+r16). Each clock port drives its tree through a BUFx12f beside its pin.
 
 Clock nets that serve several bank channels cannot cross the macro row on
 M6, which the pass-through bus fills, and pass through the hub instead. The

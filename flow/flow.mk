@@ -90,7 +90,8 @@ OPENROAD_CORNERS := CORNERS='slow fast' $(OPENROAD)
 .PHONY: cts
 cts: $(RESULTS_DIR)/4_cts.odb
 
-$(RESULTS_DIR)/4_cts.odb: $(RESULTS_DIR)/3_place.odb $(FLOW_DIR)/scripts/cts.tcl $(FLOW_SCAN_SDC) $(COMMON)
+$(RESULTS_DIR)/4_cts.odb: $(RESULTS_DIR)/3_place.odb $(FLOW_DIR)/scripts/cts.tcl $(FLOW_DIR)/scripts/clock_distribution.tcl \
+		$(FLOW_SCAN_SDC) $(COMMON)
 	$(OPENROAD_CORNERS) $(FLOW_DIR)/scripts/cts.tcl > $(LOGS_DIR)/4_cts.log 2>&1 \
 		|| { tail -20 $(LOGS_DIR)/4_cts.log; exit 1; }
 

@@ -8,7 +8,8 @@
 # cell type), tapcell, filler_placement, scan_stitch.tcl, buffer_ports,
 # the timing-driven global placement (place), repair_design (wire,
 # load_slew, fanout, max_cap, max_length), repair_timing (rebuffer, split,
-# clone, hold), the tree builder (clkbuf_, clkload), cts.tcl and eco.tcl.
+# clone, hold), the tree builder (clkbuf_, clkload), cts.tcl with
+# clock_distribution.tcl (copies of tree cells end in _split_N), and eco.tcl.
 set rules {
   SRAMs                     {\.u_macro$}                                 {^fakeram_256x128$}
   taps                      {^(TAP_TAPCELL_ROW|PHY_EDGE_ROW)_}           {^TAPCELL_}
@@ -17,6 +18,7 @@ set rules {
   "scan lockup latches"     {^scan_lockup_[0-9]+$}                       {^DLL}
   registers                 {^_[0-9]+_$|\$_[A-Z0-9_]+_$}                 {^(SDF|DFF)}
   "clock gates"             {\.u_cell$}                                  {^ICG}
+  "clock gate copies"       {\.u_cell(_clone_[0-9]+)?(_split_[0-9]+)+$}   {^ICG}
   "synthesis buffers"       {^_[0-9]+_$}                                 {^BUF}
   "synthesis logic"         {^_[0-9]+_$}                                 {.}
   "port buffers"            {^(input|output)[0-9]+$|^scan_out_buffer_[0-9]+$} {^BUF}
@@ -25,7 +27,7 @@ set rules {
   "setup repair cells"      {^(rebuffer|split|clone)[0-9]*$}             {.}
   "clock tree buffers"      {^clkbuf_}                                   {^BUF}
   "clock tree dummy loads"  {^clkload[0-9]+$}                            {^(BUF|INV|CKINV)}
-  "clock tree own cells"    {^(clock_(group|level|port)_buffer|sram_clock_buffer)_} {^BUF}
+  "clock tree own cells"    {^(clock_(group|level|port|balance)_buffer|sram_clock_buffer|clock_distribution)_} {^BUF}
   "clock gate copies"       {\.u_cell_clone_[0-9]+$}                     {^ICG}
   "hold buffers"            {^hold[0-9]+$}                               {^BUF}
   "hold leftover buffers"   {^hold_buffer_[0-9]+$}                       {^BUF}

@@ -317,53 +317,46 @@ puts "clock far sinks: $unloaded buffers without a load removed"
 global_connect
 
 # ----------------------------------------------------------------------------
-# Subtree levels
+# Clock net splits, upper distribution and latency balance
 # ----------------------------------------------------------------------------
-# Gates and group buffers end the shared tree, and the subtree below each has
-# two to four buffer levels, after its size and spread. A sink whose subtree
-# is shallower than the median gets one BUFx4f in front for each missing
-# level, so that its registers are clocked with the others.
-proc subtree_depth { net } {
-  set depth 0
-  foreach iterm [$net getITerms] {
-    if { ![$iterm isInputSignal] } { continue }
-    set inst [$iterm getInst]
-    if { ![string match BUF* [[$inst getMaster] getName]] } { continue }
-    set output [[$inst findITerm Y] getNet]
-    if { $output != "NULL" } {
-      set depth [expr {max($depth, 1 + [subtree_depth $output])}]
-    }
-  }
-  return $depth
+# On run r16 the tree builder's upper core_clk nets (two BUFx12f each
+# driving 10 or 11 buffers over 95 x 95 and 123 x 44 um) reached 124 ps of
+# extracted slew at SS, and 94 tree pins were over the 60 ps limit. The
+# estimate here, with the clock wires at M5's values, gave the worst of
+# them within 8 ps (run r17). Three steps follow (clock_distribution.tcl):
+# - every clock net below the upper tree whose estimated slew exceeds 50 ps
+#   is cut in two by a copy of its driver, so no register changes level;
+# - the buffers between each port buffer and the top sinks (gates, gate
+#   copies and group buffers) are replaced by the designed distribution:
+#   repeaters at most 50 um apart from the port buffer to a hub at the
+#   sinks' centroid, then a BUFx12f for each half of the sinks at each
+#   level, down to taps of about four sinks, so that every top sink lies
+#   the same number of levels below its port;
+# - each top sink whose registers are clocked more than 30 ps before the
+#   latest sink's gets buffers in front until it is within that.
+# The balance replaces the depth-matching level buffers of earlier runs. Each
+# balance buffer lies on the clock path of its sink's registers alone, where
+# the long-life derates (0.92 early against 1.05 late at FF) act on it, so
+# the tolerance trades the spread of arrivals against hold. On r16's
+# placement, at the end of this stage (run r17): without balance the sinks'
+# mean arrivals stayed 84 ps apart, setup of the port paths, whose budgets
+# count from the mean arrival, ended at -9.4 ps (fabric_clk), and 10,050
+# hold buffers were made; balanced to half a buffer delay, 11,616; to
+# 30 ps, -2.7 ps and 10,594 (r16's tree: +3.3 ps and 9,985).
+source [file dirname [info script]]/clock_distribution.tcl
+set distribution_master BUFx12f_ASAP7_75t_L
+set balance_master      BUFx4f_ASAP7_75t_L
+set balance_index       0
+set clock_split_index   0
+set protected [dict merge [upper_tree_nets core_clk $top_sinks] [upper_tree_nets fabric_clk $top_sinks]]
+split_slow_clock_nets $protected 50 6
+foreach clock {core_clk fabric_clk} {
+  set distribution_sinks($clock) [rebuild_distribution $clock $top_sinks 4 50]
 }
-
-set depths {}
-foreach sink $top_sinks {
-  set input [expr {[string match ICG* [[$sink getMaster] getName]] ? "CLK" : "A"}]
-  lappend depths [list $sink $input [subtree_depth [[$sink getFirstOutput] getNet]]]
+global_connect
+foreach clock {core_clk fabric_clk} {
+  balance_top_sinks $clock $distribution_sinks($clock) 8 30
 }
-set sorted [lsort -integer -index 2 $depths]
-set median [lindex $sorted [expr {[llength $sorted] / 2}] 2]
-
-set level_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
-set index 0
-foreach entry $depths {
-  lassign $entry sink input depth
-  for { set level $depth } { $level < $median } { incr level } {
-    set pin    [$sink findITerm $input]
-    set buffer [odb::dbInst_create $block $level_master clock_level_buffer_$index]
-    set net    [odb::dbNet_create $block clock_level_$index]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect [$pin getNet]
-    $pin disconnect
-    $pin connect $net
-    [$buffer findITerm Y] connect $net
-    $buffer setLocation {*}[$sink getLocation]
-    $buffer setPlacementStatus PLACED
-    incr index
-  }
-}
-puts "clock levels: median depth $median, $index level buffers"
 global_connect
 
 # ----------------------------------------------------------------------------

@@ -29,7 +29,7 @@ stage's own estimate finds over 50 ps are cut by copies of their drivers,
 the buffers above the gates and group buffers are replaced by a designed
 distribution, and the top sinks are balanced to within 30 ps. On r16's
 placement the estimate then finds no clock pin over 60 ps (101 before),
-for 745 more hold buffers at that stage. The new tree has not been routed,
+for 609 more hold buffers at that stage (6 %). The new tree has not been routed,
 so its extracted slew and the sign-off are not judged yet.
 
 Every SRAM delay, power and drop figure rests on the kit's typical-only

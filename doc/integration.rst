@@ -145,7 +145,8 @@ feeds every point of its rail's M9 straps under its 16 um pad.
    ====== ============================== ===================== =======
 
 Static drop stays within 3 % of the supply on each rail with these bumps.
-On the final tile of run r16 it was 1.41 % on VDD and 1.73 % on VSS. The
+On the final tile of run r16 it was 1.41 % on VDD and 1.73 % on VSS
+(drop maps in ``runs/images/r16_drop_VDD.png`` and ``r16_drop_VSS.png``). The
 power at the workload's activity (bench ``test=workload``) was 70.0 mW in
 the same run, 44.9 mW of it in the eight SRAMs. Both figures rest on the kit's typical-only SRAM view and are
 estimates.

@@ -80,3 +80,21 @@ signoff-excerpt:
 	@test -n "$(RUN)" -a -n "$(EXCERPT)" || { echo "signoff-excerpt: give RUN=... and EXCERPT=..."; exit 1; }
 	python3 $(FLOW_DIR)/scripts/signoff_excerpt.py --report $(PROJECT_DIR)/build/signoff/fsa_tile/report.json \
 		--own-log $(BUILD_DIR)/own_checks.log --run "$(RUN)" --out $(EXCERPT)
+
+# ----------------------------------------------------------------------------
+# Drop maps
+# ----------------------------------------------------------------------------
+# Pictures of the static drop of both rails from the last sign-off's ir
+# check, 1 um bins, scaled to each rail's largest drop; MAP_DIR may name the
+# folder (runs/images for a record).
+MAP_DIR ?= $(REPORT_DIR)
+DIE_SIZE := --width 222.534 --height 159.57
+.PHONY: drop-maps
+drop-maps:
+	@mkdir -p $(MAP_DIR)
+	for rail in VDD VSS; do \
+		python3 $(FLOW_DIR)/scripts/drop_map.py --voltage $(PROJECT_DIR)/build/signoff/fsa_tile/ir/$$rail.voltage.csv \
+			--rail $$rail $(DIE_SIZE) --bin 1 --out $(MAP_DIR)/drop_$$rail.ppm || exit 1; \
+		convert $(MAP_DIR)/drop_$$rail.ppm -scale 300% -colors 64 $(MAP_DIR)/drop_$$rail.png || exit 1; \
+		rm -f $(MAP_DIR)/drop_$$rail.ppm; \
+	done

@@ -270,7 +270,20 @@ SS). Each check's run on its faulty input failed as it must.
 
 .. image:: images/6_final.png
 
-The picture is r16's final tile. Slack through the SRAMs, the power and the
+The picture is r16's final tile. The drop maps below come from the
+sign-off's voltage tables of that run (``make drop-maps``: 1 um bins, each
+showing its largest drop, scaled from dark blue at 0 to red at the rail's
+largest drop, 9.9 mV on VDD and 12.1 mV on VSS; the SRAMs have no cell
+terminals and stay black but for their supply pins; north is up). VSS is
+highest along the bank channel of bank 0 at the west edge and in the south
+strip, VDD along the channel of bank 3 at the east edge and in the middle
+of the hub.
+
+.. image:: images/r16_drop_VDD.png
+
+.. image:: images/r16_drop_VSS.png
+
+Slack through the SRAMs, the power and the
 drop rest on the typical-only SRAM view and are estimates. The remaining
 electrical and clock-slew misses belong to the tree builder's upper
 ``core_clk`` nets, which run r17 replaces at the clock-tree stage.

@@ -4,8 +4,8 @@ r17 Clock distribution and splits at the tree stage
 
 Trials of the clock-tree stage on r16's placed database (``3_place.odb``,
 unchanged), to remove the clock-slew misses at the stage that makes them.
-No run went past the global route; the route, the ECO stage and sign-off of
-this tree are not run yet.
+The 30 ps variant went on to the global route (section 4); its detailed
+route, the ECO stage and sign-off are not run yet.
 
 1. Estimate against extraction
 ==============================
@@ -137,8 +137,34 @@ five levels below the hub) and 5 of ``fabric_clk`` by 6, and put 127
 balance buffers in front of ``core_clk`` sinks (mean register arrivals
 from 385.0 to 415.0 ps).
 
-4. Open
-=======
+4. Global route
+===============
+
+The 30 ps tile went on through the global-route stage (``route.tcl``, four
+threads beside other runs, 55 minutes):
+
+.. table:: Global-route stage (r16 against r17)
+
+   ================================== ================== ==================
+   figure                             r16                r17
+   ================================== ================== ==================
+   overflow, wire length              0, 855,444 um      0, 856,279 um
+   setup before repair, SS            -19.7 ps (66),     -22.4 ps (137),
+   (core, fabric)                     -10.9 ps (3)       -2.6 ps (1)
+   setup after repair, SS             -0.1 ps (1),       -4.5 ps (2),
+                                      -21.3 ps (20)      -10.2 ps (13)
+   hold after repair, FF              +6.6 ps            +6.9 ps
+   pins in the flow's slew and        452                256
+   capacitance report, SS
+   hold buffers (by name)             10,286 + 681       10,969 + 1,229
+   cells                              .                  80,213
+   ================================== ================== ==================
+
+So at the global route the new tree costs 1,231 more hold buffers than
+r16's (11 %), and it halves the flow's electrical report.
+
+5. Open
+========
 
 - The tree has not been routed. Its extracted slews, the clock layers and
   the hold buffers of the later stages are not judged.

@@ -121,6 +121,7 @@ the placed database, and the floorplan check.
 | `make handoff`, `handoff-bad` | GDS, abstract, late and early timing models, scan netlists, SPEF, the SDC of each mode with resolved copies for chip tools, and the clock insertion report of the final tile in `build/fsa_tile/handoff/`, the pin table of `doc/integration.rst`, and the checks of the abstract and the models (setup and hold), with their runs on faulty inputs |
 | `make own-checks`, `own-checks-bad` | the project's own checks on the final tile, and their runs on faulty inputs |
 | `make signoff-excerpt RUN=... EXCERPT=...` | a short text of the last `make signoff` for `runs/`: the sign-off's verdict and items and the own checks' summaries |
+| `make drop-maps` | pictures of the static drop of both rails from the last sign-off's voltage tables (`MAP_DIR` may name the folder) |
 | `make cell-classes`, `idle-cells`, `hold-paths` | reports on a finished build: instances and area by origin and stage, cells without function in the final tile, and hold buffers by the path that they repair (`REPORT_RESULTS` may name another build's results); `make cell-classes-bad` shows that the accounting stops on an instance of unknown origin |
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan` | floorplan and scan targets on the placed database |

@@ -38,7 +38,7 @@ and the router's violations in the DRC column.
    r14b  b0d762d   ECO stage, sign-off   +7.9       0           +8.8    0           0     10,285
    r16   0b4dd34   swap stage, ir+clocks +5.2       0           +4.2    0           0     .
    r16   97dc3c4   ECO rounds, sign-off  +9.2       0           +6.8    0           0     10,220
-   r17   .         clock tree trials     +4.6       0           -1.4    0 (GR)      .     .
+   r17   28b5f64   swap stage, partial   +6.7       0           +0.5    0           0     .
    ===== ========= ===================== ========== =========== ======= =========== ===== ============
 
 r11 ran the ECO stage on the tile of r10a. Its result is worse in setup and
@@ -80,6 +80,8 @@ electrical one, which fails only on 21 inputs of the tree builder's upper
 ``core_clk`` buffers. No data pin is over 90 ps. r16 is the decisive run.
 
 r17 tried the clock-tree stage on r16's placement with clock net splits, a
-designed upper distribution and a latency balance (``r17_clock_distribution.rst``):
-its row gives the stage's own figures on placement parasitics (hold at FF,
-38 endpoints before the later stages' repair). The tree is not routed yet.
+designed upper distribution and a latency balance (``r17_clock_distribution.rst``),
+and routed the chosen tree to the swap stage: its row gives the flow's
+extraction there. On that tile the own check finds no clock tree pin over
+60 ps (worst 51.9 ps at SS) and sign-off's electrical check no clock pin
+over 90 ps. Its ECO stage and whole sign-off have not run.

@@ -28,9 +28,12 @@ Run r17 changed the clock-tree stage for that cause: clock nets that the
 stage's own estimate finds over 50 ps are cut by copies of their drivers,
 the buffers above the gates and group buffers are replaced by a designed
 distribution, and the top sinks are balanced to within 30 ps. On r16's
-placement the estimate then finds no clock pin over 60 ps (101 before),
-for 609 more hold buffers at that stage (6 %). The new tree has not been routed,
-so its extracted slew and the sign-off are not judged yet.
+placement, routed to the swap stage, the own check then finds no clock
+tree pin over 60 ps on the extraction (worst 51.9 ps at SS, 40.3 ps at
+FF), and sign-off's electrical check no clock pin over 90 ps; its data
+pins (238 at SS) wait for the ECO stage, as r16's 401 did. The tree costs
+11 % more hold buffers at the global route, and 108 of its 723 upper nets
+leave M6 and M7. Its ECO stage and whole sign-off have not run yet.
 
 Every SRAM delay, power and drop figure rests on the kit's typical-only
 view with a 10 % derate, so all slack, power and drop figures are
@@ -47,7 +50,7 @@ The table gives each target with its figure from the sign-off run of r16
 | transition, data | 90 ps | 0 pins over at SS, TT and FF | r16 |
 | transition, clock buffer inputs | 90 ps | 21 over at SS (worst 116.2 ps), 2 at TT, 1 at FF | r16 |
 | transition, register clock pins | 60 ps | 0 over at TT, worst 25.8 ps | r16 |
-| clock tree pins (own check) | 60 ps | 49 over at SS (worst 116.2 ps), 30 at FF; 0 over at SS in the clock-tree stage's estimate of r17 | r16, r17 |
+| clock tree pins (own check) | 60 ps | 49 over at SS (worst 116.2 ps), 30 at FF; 0 over on r17's routed swap-stage tile (worst 51.9 ps SS, 40.3 ps FF) | r16, r17 |
 | detailed-route violations | 0 | 0 after each ECO round's route (iteration 28); DRC deck passes (74 of 368 windows drawn) | r16 |
 | signal routing layers | M1 to M7, M8 and M9 supply | M2 to M7; M8 and M9 without signal wire | r16 |
 | clock nets above the leaves on M6 and M7 | only | 87 of 509 nets have wire below M6 away from pins (own check) | r16 |
@@ -65,8 +68,8 @@ The table gives each target with its figure from the sign-off run of r16
 | equivalence, RTL match, structure, crossings, LVS, grid, macros | pass | pass | r16 |
 | hand-off views | build and agree | abstract matches the database; timing models within 5 ps of flat timing at 58 port checks per corner | r16 |
 
-Open: the upper `core_clk` distribution on a routed tile (r17's stage,
-not yet routed) for the electrical, clock-slew and transition misses; clock
+Open: r17's ECO stage and whole sign-off, which judge the electrical,
+clock-slew and transition checks with the new tree; clock
 nets that leave M6 and M7; hold buffers beyond need, because the repair
 sessions load both corners and see more skew than the sign-off; the
 placement buffers that the timing-driven placement keeps; release 1.0,

@@ -189,6 +189,13 @@ scratch clone and was judged by the own checks and by
    data pins over 90 ps, SS (sign-off)      401 (flow's        238
                                             report)
    clock nets off M6 and M7 (own check)     95 of 509          108 of 723
+   sign-off's clocks check                  pass               pass
+   register clock pins, TT (sign-off)       26.9 ps, 0 over    24.9 ps, 0 over
+   port registers' spread from the mean,    20.6 / 23.9 ps     25.9 / 17.7 ps
+   SS, core / fabric (sign-off; limits      (final tile)
+   45.5 and 50 ps)
+   mean core_clk arrival at the port        273.3 ps           352.6 ps
+   registers, SS (sign-off)                 (final tile)
    ======================================== ================== ==================
 
 The clock slew misses are gone on the extraction, at every tree pin and
@@ -206,8 +213,12 @@ The picture shows r17's swap-stage tile after the final stage's fill.
 6. Open
 ========
 
-- The ECO stage and the whole sign-off of this tree are not run; the
-  clocks check's result is in section 5 if it finished.
+- The ECO stage and the whole sign-off of this tree are not run; of the
+  sign-off, only the electrical and clocks checks judged its swap-stage
+  tile. Its first ECO round was started at the end of the session and is
+  not recorded.
+- The insertion delay is about 80 ps longer at SS than r16's, which the
+  port budgets follow (they count from the mean arrival).
 - Clock nets that leave M6 and M7: 108 of 723 upper nets.
 - The balance buffers cost hold on the paths that leave their sinks. A
   balance that shares more of the path (earlier divergence for the scan

@@ -210,13 +210,21 @@ The picture shows r17's swap-stage tile after the final stage's fill.
 
 .. image:: images/r17_swap_stage.png
 
+The first ECO round then ran on that tile (``eco.tcl`` and
+``eco_route.tcl``, ``ECO_ROUND=1``, 14 threads, 65 minutes): 442 new or
+resized cells and 835 nets rerouted, a detailed route from the guides to 0
+violations after iteration 28 (56.9 minutes, peak 31.1 GB), and setup
++5.7 ps (core) and +5.9 ps (fabric) at SS and hold +4.7 ps at FF after its
+53 threshold swaps, on the flow's extraction. The flow's slew report at SS
+then lists 14 pins, none of them on a clock net (r16's first round: 35, 21
+of them upper ``core_clk`` buffer inputs).
+
 6. Open
 ========
 
-- The ECO stage and the whole sign-off of this tree are not run; of the
-  sign-off, only the electrical and clocks checks judged its swap-stage
-  tile. Its first ECO round was started at the end of the session and is
-  not recorded.
+- The second ECO round, the final stage and the whole sign-off of this
+  tree are not run; of the sign-off, only the electrical and clocks checks
+  judged its swap-stage tile.
 - The insertion delay is about 80 ps longer at SS than r16's, which the
   port budgets follow (they count from the mean arrival).
 - Clock nets that leave M6 and M7: 108 of 723 upper nets.

@@ -84,4 +84,6 @@ designed upper distribution and a latency balance (``r17_clock_distribution.rst`
 and routed the chosen tree to the swap stage: its row gives the flow's
 extraction there. On that tile the own check finds no clock tree pin over
 60 ps (worst 51.9 ps at SS) and sign-off's electrical check no clock pin
-over 90 ps. Its ECO stage and whole sign-off have not run.
+over 90 ps. Its first ECO round routed to 0 violations with setup +5.7 ps
+and hold +4.7 ps on the flow's extraction; its second round and whole
+sign-off have not run.

@@ -33,7 +33,10 @@ tree pin over 60 ps on the extraction (worst 51.9 ps at SS, 40.3 ps at
 FF), and sign-off's electrical check no clock pin over 90 ps; its data
 pins (238 at SS) wait for the ECO stage, as r16's 401 did. The tree costs
 11 % more hold buffers at the global route, and 108 of its 723 upper nets
-leave M6 and M7. Its ECO stage and whole sign-off have not run yet.
+leave M6 and M7. Its first ECO round routed clean (setup +5.7 ps, hold
++4.7 ps on the flow's extraction, 14 data pins left in the flow's report
+at SS, none on a clock); its second round and whole sign-off have not run
+yet.
 
 Every SRAM delay, power and drop figure rests on the kit's typical-only
 view with a 10 % derate, so all slack, power and drop figures are
@@ -68,7 +71,7 @@ The table gives each target with its figure from the sign-off run of r16
 | equivalence, RTL match, structure, crossings, LVS, grid, macros | pass | pass | r16 |
 | hand-off views | build and agree | abstract matches the database; timing models within 5 ps of flat timing at 58 port checks per corner | r16 |
 
-Open: r17's ECO stage and whole sign-off, which judge the electrical,
+Open: r17's second ECO round and whole sign-off, which judge the electrical,
 clock-slew and transition checks with the new tree; clock
 nets that leave M6 and M7; hold buffers beyond need, because the repair
 sessions load both corners and see more skew than the sign-off; the

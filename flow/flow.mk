@@ -104,7 +104,7 @@ $(RESULTS_DIR)/5_1_grt.odb: $(RESULTS_DIR)/4_cts.odb $(FLOW_DIR)/scripts/route.t
 
 route: $(RESULTS_DIR)/5_2_route.odb
 
-$(RESULTS_DIR)/5_2_route.odb: $(RESULTS_DIR)/5_1_grt.odb $(FLOW_DIR)/scripts/droute.tcl $(COMMON)
+$(RESULTS_DIR)/5_2_route.odb: $(RESULTS_DIR)/5_1_grt.odb $(FLOW_DIR)/scripts/droute.tcl $(FLOW_DIR)/scripts/clock_guides.tcl $(COMMON)
 	$(OPENROAD) $(FLOW_DIR)/scripts/droute.tcl > $(LOGS_DIR)/5_2_route.log 2>&1 \
 		|| { tail -20 $(LOGS_DIR)/5_2_route.log; exit 1; }
 
@@ -131,7 +131,7 @@ eco: $(RESULTS_DIR)/5_3_eco.odb
 eco2: $(RESULTS_DIR)/5_route.odb
 
 ECO_SCRIPTS := $(FLOW_DIR)/scripts/eco.tcl $(FLOW_SCAN_SDC) $(COMMON)
-ECO_ROUTE_SCRIPTS := $(FLOW_DIR)/scripts/eco_route.tcl $(FLOW_DIR)/scripts/threshold_swaps.tcl \
+ECO_ROUTE_SCRIPTS := $(FLOW_DIR)/scripts/eco_route.tcl $(FLOW_DIR)/scripts/threshold_swaps.tcl $(FLOW_DIR)/scripts/clock_guides.tcl \
 	$(FLOW_SCAN_SDC) $(COMMON)
 
 # Each round is two sessions: the repair, which ends in a legalized database

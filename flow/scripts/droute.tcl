@@ -10,6 +10,10 @@ read_db $results_dir/5_1_grt.odb
 # Detailed route
 # ----------------------------------------------------------------------------
 set_routing_layers -signal M2-M7 -clock M6-M7
+# The clock nets above the leaves get guides on both upper layers, so that
+# their jogs stay on M6 and M7 (clock_guides.tcl).
+source [file dirname [info script]]/clock_guides.tcl
+add_clock_guide_twins {core_clk fabric_clk reg_clk}
 detailed_route \
   -output_drc $reports_dir/5_2_route_drc.rpt \
   -verbose    1

@@ -58,6 +58,10 @@ foreach net [$block getNets] {
 }
 puts "eco_route: wires of $destroyed nets removed"
 
+# The clock nets above the leaves keep their wire on M6 and M7.
+source [file dirname [info script]]/clock_guides.tcl
+add_clock_guide_twins {core_clk fabric_clk reg_clk}
+
 # The router's markers are written every fourth iteration as well, so that
 # violations that stay over many iterations can be read while it runs.
 detailed_route -output_drc $reports_dir/${prefix}_drc.rpt -drc_report_iter_step 4 -verbose 1

@@ -39,6 +39,7 @@ and the router's violations in the DRC column.
    r16   0b4dd34   swap stage, ir+clocks +5.2       0           +4.2    0           0     .
    r16   97dc3c4   ECO rounds, sign-off  +9.2       0           +6.8    0           0     10,220
    r17   28b5f64   swap stage, partial   +6.7       0           +0.5    0           0     .
+   r18   6c9cf3c   clean clone, sign-off +3.8       0           +7.8    0           0     10,343
    ===== ========= ===================== ========== =========== ======= =========== ===== ============
 
 r11 ran the ECO stage on the tile of r10a. Its result is worse in setup and
@@ -87,3 +88,13 @@ extraction there. On that tile the own check finds no clock tree pin over
 over 90 ps. Its first ECO round routed to 0 violations with setup +5.7 ps
 and hold +4.7 ps on the flow's extraction; its second round and whole
 sign-off have not run.
+
+r18 is the first whole ``make signoff`` from a fresh clone with an empty
+build folder since r12, with r17's clock-tree stage and M6 and M7 guide
+twins for the clock nets above the leaves (``r18_clean_checkout.rst``).
+Its stages up to the global route repeat r17's exactly. SIGNOFF OPEN: 27
+checks pass, and the electrical check fails only on its pending row, at 7
+pins over 90 ps at SS, five of them output ports of the pass-through ECC
+bus whose wires now run on M2 and M3. The own clock slew check passes (0 of
+12,311 pins over 60 ps), and the clock layer check finds 65 of 723 nets
+off M6 and M7. r18 is the decisive run.

@@ -51,25 +51,27 @@ the verification plan.
                  eight cycles                         holds a write to the same SRAM         ``fsa_bank_pipe``, checked in      pipe with one more register stage
                                                                                              every bench run from eight cycles
                                                                                              after a reset
-   R12  minor    the 25 fF SRAM clock pin on a leaf   each SRAM clock pin on its own x8 leaf own clock slew check               fails in r16 with 49 of 11,883 tree pins over 60
-                 net breaks the 60 ps clock slew      buffer                                 (``check-clock-slew``) on the      ps at SS (worst 116.2 ps) on the upper ``core_clk``
-                                                                                             routed tile; sign-off's clock slew nets. No SRAM clock pin or SRAM leaf buffer is
-                                                                                             at TT                              among them. Sign-off finds no register clock pin
-                                                                                                                                over 60 ps at TT (worst 25.8 ps).
+   R12  minor    the 25 fF SRAM clock pin on a leaf   each SRAM clock pin on its own x8 leaf own clock slew check               passes in r18: 0 of 12,311 tree pins over 60 ps
+                 net breaks the 60 ps clock slew      buffer                                 (``check-clock-slew``) on the      (worst 51.0 ps at SS, 39.7 ps at FF); sign-off's
+                                                                                             routed tile; sign-off's clock slew clock check passes (register clock pins at TT
+                                                                                             at TT                              26.1 ps). r16 failed with 49 pins, on the tree
+                                                                                                                                builder's upper ``core_clk`` nets.
    R13  minor    the hub is too full before the tree  hub 56 um, south strip 12 um           congestion estimate at placement;  no overflow in the estimate from r05 on, and 0
                  and repair                                                                  detailed route                     routing violations in r16. The fill of the hub
                                                                                                                                 and of the south strip alone was not measured.
-   R14  minor    a 97 um port net on a BUFx2 breaks   bus buffers within about 60 um of      sign-off's transition check at SS, passes in r16 for every data pin at SS, TT and
-                 90 ps                                their pins                             TT and FF; own transition check    FF; the electrical check stays open on 21 upper
-                                                                                                                                ``core_clk`` buffer inputs (R12's cause), and the
-                                                                                                                                port buffer item passes.
+   R14  minor    a 97 um port net on a BUFx2 breaks   bus buffers within about 60 um of      sign-off's transition check at SS, fails in r18 at SS on 7 pins, 5 of them output
+                 90 ps                                their pins                             TT and FF; own transition check    ports of the pass-through ECC bus (worst
+                                                                                                                                ``pt_out_ecc[22]`` 97.95 ps): their BUFx3 drivers
+                                                                                                                                stand 20 um from the edge, but the port wires run
+                                                                                                                                on M2 and M3; TT and FF pass. r16 passed at every
+                                                                                                                                corner.
    ==== ======== ==================================== ====================================== ================================== ==================================================
 
-R12 is not closed, and the fill that R13 names was not measured. The slow
-clock pins of R12 are on the upper ``core_clk`` nets and not at the SRAMs,
-but the clock slew limit is still missed; the clock-tree stage of run r17
-replaces those nets (not yet routed). R14's data pins pass since the
-second ECO round. The pending list in ``signoff/pending`` gives the causes.
+R12 is closed in r18 by the designed clock distribution of the clock-tree
+stage (run r17). The fill that R13 names was not measured. R14 is open
+again in r18 on output ports of the pass-through ECC bus, which the second
+ECO round does not repair. The pending list in ``signoff/pending`` gives the
+causes.
 
 2. Second review
 ================

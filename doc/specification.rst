@@ -322,6 +322,18 @@ global router runs in its resistance-aware mode. Without it such nets took
 detours of twice their length on one trial tree (run r06), with up to 250 ps
 of slew at the gates and 110 ps of hold lost.
 
+The global route keeps the clock nets on M6 and M7 and gives them M1 to M5
+only in the cells of their pins. A run on M6 (horizontal) that changes
+track needs a short vertical piece, and a run on M7 a horizontal one; with
+the guides on one layer only, the detailed router drew such pieces off the
+guides on M5 or M4 (run r17: 108 of 723 clock nets above the leaves, most
+by one to five pieces under 1.5 um). Before each detailed route, every M6
+guide of those nets gets an M7 twin and every M7 guide an M6 twin, so that
+the jogs lie inside the guides on the upper layers. On r18 that left 62
+nets after the detailed route and 65 on the final tile: nets whose pins lie
+a few microns apart, which the router draws below M6, and off-guide runs of
+1 to 6 um near pin cells, which the twins do not reach.
+
 Clock gates with a test enable (``scan_en``) sit in front of the cache entry
 values, the pipe data registers, the exporter data and the pass-through data.
 Full scan uses 16 chains balanced to within one flop, stitched by location,

@@ -8,76 +8,70 @@ stage of the host data bus crosses the tile. It is one flat level on ASAP7,
 built for 1.1 GHz under the long-life set-up (6 % aging derate on 5 % OCV at
 the slow corner), with eight 256x128 SRAMs.
 
-![routed tile](runs/images/6_final.png)
+![routed tile](runs/images/r18_final.png)
 
 ## Status
 
-The tile is **not signed off**. The last whole sign-off run is r16's
-(commit 97dc3c4, `make signoff THREADS=14 SIGNOFF_FLAGS=--record`), whose
-verdict was **SIGNOFF OPEN**: 27 checks pass, and the electrical check
-fails only on its pending row, at 21 inputs of the tree builder's upper
-`core_clk` buffers (worst 116.2 ps at SS against 90 ps; 2 at TT, 1 at FF).
-No data pin is over 90 ps at any corner. Setup, hold, the drop of both
-rails, the clocks at the typical corner, DRC, LVS, equivalence and the gate
-simulations pass. Three own checks stay open on their pending rows: clock
-slew (49 tree pins over 60 ps at SS, 30 at FF), the clock part of
-transition (the same pins), and clock layers (87 of 509 upper clock nets
-with wire below M6). All are the clock tree's.
+The tile is **not signed off**, and release 1.0 has not been made. The last
+whole sign-off run is r18: one `make signoff THREADS=14
+SIGNOFF_FLAGS=--record` from a fresh clone with an empty build folder, whose
+files at every stage equal those of commit 6c9cf3c (`runs/r18_clean_checkout.rst`
+says how two commits reached the clone while it ran). Its verdict was
+**SIGNOFF OPEN**: 27 checks pass, and the electrical check fails only on its
+pending row, at 7 pins over 90 ps at SS (worst `pt_out_ecc[22]` at 97.95 ps):
+five output ports of the pass-through ECC bus, the output of one of their
+port buffers, and one hold buffer's output. TT and FF pass. Setup, hold,
+the drop of both rails, the clocks, DRC, LVS, equivalence and the gate
+simulations pass.
 
-Run r17 changed the clock-tree stage for that cause: clock nets that the
-stage's own estimate finds over 50 ps are cut by copies of their drivers,
-the buffers above the gates and group buffers are replaced by a designed
-distribution, and the top sinks are balanced to within 30 ps. On r16's
-placement, routed to the swap stage, the own check then finds no clock
-tree pin over 60 ps on the extraction (worst 51.9 ps at SS, 40.3 ps at
-FF), and sign-off's electrical check no clock pin over 90 ps; its data
-pins (238 at SS) wait for the ECO stage, as r16's 401 did. The tree costs
-11 % more hold buffers at the global route, and 108 of its 723 upper nets
-leave M6 and M7. Its first ECO round routed clean (setup +5.7 ps, hold
-+4.7 ps on the flow's extraction, 14 data pins left in the flow's report
-at SS, none on a clock); its second round and whole sign-off have not run
-yet.
+The designed clock distribution of the clock-tree stage (run r17) closes
+the clock slew: the own check finds 0 of 12,311 clock tree pins over 60 ps
+(worst 51.0 ps at SS, 39.7 ps at FF), where r16 had 49. Two own checks stay
+open on their pending rows: transition (the 7 data pins at SS) and clock
+layers (65 of 723 clock nets above the leaves with wire below M6 away from
+their pins; guide twins on M6 and M7 took the detailed route's count from
+108 to 62).
 
 Every SRAM delay, power and drop figure rests on the kit's typical-only
 view with a 10 % derate, so all slack, power and drop figures are
 estimates.
 
-The table gives each target with its figure from the sign-off run of r16
+The table gives each target with its figure from the sign-off run of r18
 (final tile) unless another run is named.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup at SS, func (OCV, aging, uncertainty) | met | +9.2 ps; TT +157.0 ps, FF +210.4 ps | r16 |
-| hold, func and shift | met | +16.9 ps SS, +15.5 ps TT, +6.8 ps FF | r16 |
-| setup, shift | met | +4,278.8 ps SS | r16 |
-| transition, data | 90 ps | 0 pins over at SS, TT and FF | r16 |
-| transition, clock buffer inputs | 90 ps | 21 over at SS (worst 116.2 ps), 2 at TT, 1 at FF | r16 |
-| transition, register clock pins | 60 ps | 0 over at TT, worst 25.8 ps | r16 |
-| clock tree pins (own check) | 60 ps | 49 over at SS (worst 116.2 ps), 30 at FF; 0 over on r17's routed swap-stage tile (worst 51.9 ps SS, 40.3 ps FF) | r16, r17 |
-| detailed-route violations | 0 | 0 after each ECO round's route (iteration 28); DRC deck passes (74 of 368 windows drawn) | r16 |
-| signal routing layers | M1 to M7, M8 and M9 supply | M2 to M7; M8 and M9 without signal wire | r16 |
-| clock nets above the leaves on M6 and M7 | only | 87 of 509 nets have wire below M6 away from pins (own check) | r16 |
-| static IR drop | 3 % per rail | VDD 1.41 %, VSS 1.73 % | r16 |
-| power at the workload (estimate, SRAM at typical) | . | 70.0 mW, 44.9 mW of it in the SRAMs | r16 |
-| SLVT share of cells | at most 28 % | 2.57 % (2,031 of 79,167) | r16 |
-| outline | rectangle 1.4:1, long side east-west | die 222.53 x 159.57 um, core 220.37 x 157.41 um, 1.400:1 | r16 |
-| die area | at most 35,510 um2 | 35,509 um2 | r16 |
+| setup at SS, func (OCV, aging, uncertainty) | met | +3.8 ps; TT +143.9 ps, FF +197.9 ps | r18 |
+| hold, func and shift | met | +23.2 ps SS, +14.3 ps TT, +7.8 ps FF | r18 |
+| setup, shift | met | +4,241.0 ps SS | r18 |
+| transition, data | 90 ps | 7 pins over at SS (worst 97.95 ps at `pt_out_ecc[22]`), 0 at TT and FF | r18 |
+| transition, clock buffer inputs | 90 ps | 0 over at SS, TT and FF (r16: 21 at SS) | r18 |
+| transition, register clock pins | 60 ps | 0 over at TT, worst 26.1 ps | r18 |
+| clock tree pins (own check) | 60 ps | 0 of 12,311 over; worst 51.0 ps SS, 39.7 ps FF | r18 |
+| detailed-route violations | 0 | 0 after the detailed route and after each ECO round's route; DRC deck passes | r18 |
+| signal routing layers | M1 to M7, M8 and M9 supply | M2 to M7; M8 and M9 without signal wire | r18 |
+| clock nets above the leaves on M6 and M7 | only | 65 of 723 nets have wire below M6 away from pins (own check) | r18 |
+| static IR drop | 3 % per rail | VDD 1.41 %, VSS 1.74 % | r18 |
+| power at the workload (estimate, SRAM at typical) | . | 70.8 mW | r18 |
+| SLVT share of cells | at most 28 % | 2.26 % (1,823 of 80,616) | r18 |
+| outline | rectangle 1.4:1, long side east-west | die 222.53 x 159.57 um, core 220.37 x 157.41 um, 1.400:1 | r18 |
+| die area | at most 35,510 um2 | 35,509.8 um2 | r18 |
 | starting utilization | 52 % | 52.07 % (floorplan check) | r05 |
-| scan chains | 16, balanced within one flop | 16 of 543 or 544 flops; shift simulation passes through all 16 on the final netlist | r16 |
-| sustained update rate | 1,000 per 1,000 cycles | 1,000 (bench `test=workload`) | r16 |
-| placed instances | about 48,000, corrected to the measured size | 79,167 cells after routing; 52,277 instances in synthesis (specification, section 10) | r16 |
-| bench, coverage, mutants | pass; 90 %; 85 % and 70 % | 17 of 17 items; 99.1 % lines, 97.3 % branches; 29 of 30 and 20 of 20 | r16 |
-| gate simulation | pass | 24 of 24 from four starts each | r16 |
-| equivalence, RTL match, structure, crossings, LVS, grid, macros | pass | pass | r16 |
-| hand-off views | build and agree | abstract matches the database; timing models within 5 ps of flat timing at 58 port checks per corner | r16 |
+| scan chains | 16, balanced within one flop | 16 of 543 or 544 flops; shift simulation passes through all 16 on the final netlist | r18 |
+| sustained update rate | 1,000 per 1,000 cycles | 1,000 (bench `test=workload`) | r18 |
+| placed instances | about 48,000, corrected to the measured size | 80,616 standard cells after routing; 52,277 instances in synthesis (specification, section 10) | r18 |
+| bench, coverage, mutants | pass; 90 %; 85 % and 70 % | 17 of 17 items; 99.1 % lines, 97.3 % branches; 29 of 30 and 20 of 20 | r18 |
+| gate simulation | pass | 24 of 24 from four starts each | r18 |
+| equivalence, RTL match, structure, crossings, LVS, grid, macros | pass | pass | r18 |
+| hand-off views | build and agree | abstract matches the database; timing models within 5 ps of flat timing at 58 port checks per corner | r18 |
 
-Open: r17's second ECO round and whole sign-off, which judge the electrical,
-clock-slew and transition checks with the new tree; clock
-nets that leave M6 and M7; hold buffers beyond need, because the repair
-sessions load both corners and see more skew than the sign-off; the
-placement buffers that the timing-driven placement keeps; release 1.0,
-which needs SIGNOFF PASS from a clean checkout. The picture shows the final
-tile of r16; `runs/r16_signoff_excerpt.txt` holds the sign-off's items.
+Open: the 7 slew misses at SS, where the second ECO round must also cut
+port nets (or size their drivers); clock nets that leave M6 and M7 near
+their pins; hold buffers beyond need, because the repair sessions load both
+corners and see more skew than the sign-off; the placement buffers that the
+timing-driven placement keeps; release 1.0, which needs SIGNOFF PASS from a
+clean checkout. The picture shows the final tile of r18;
+`runs/r18_signoff_excerpt.txt` holds the sign-off's items.
 
 ## RTL freeze
 
@@ -131,7 +125,7 @@ the placed database, and the floorplan check.
 | `make cell-classes`, `idle-cells`, `hold-paths` | reports on a finished build: instances and area by origin and stage, cells without function in the final tile, and hold buffers by the path that they repair (`REPORT_RESULTS` may name another build's results); `make cell-classes-bad` shows that the accounting stops on an instance of unknown origin |
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan` | floorplan and scan targets on the placed database |
-| `make signoff` | the flow to GDS, `signoff run signoff/fsa_tile.toml`, every own check and the hand-off views with their checks (4 h 40 min on 14 threads with `make signoff THREADS=14` in run r12, before the ECO stage joined the chain; in r14 the stages to GDS took 2 h 52 min on 14 threads on an otherwise quiet machine, ECO stage 52 minutes, and the sign-off 17 minutes; in r16 each ECO round's route took 57 minutes, and the sign-off 21; `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`) |
+| `make signoff` | the flow to GDS, `signoff run signoff/fsa_tile.toml`, every own check and the hand-off views with their checks (4 h 40 min on 14 threads with `make signoff THREADS=14` in run r12, before the ECO stage joined the chain; in r14 the stages to GDS took 2 h 52 min on 14 threads on an otherwise quiet machine, ECO stage 52 minutes, and the sign-off 17 minutes; in r16 each ECO round's route took 57 minutes, and the sign-off 21; r18, from a fresh clone, took 5 h 14 min in all, with 62 minutes of detailed route, about 59 for each ECO route and 25 for the sign-off; `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`) |
 
 `build/` may be a link to a cache folder. Every result is rebuilt by `make`
 from committed files.

@@ -108,8 +108,17 @@ so it leaves output ports as they are.
 The second round's extraction still listed them (8 pins: 5 ports, the
 outputs of ``output36184`` and ``hold_buffer_27``, and ``_63969_/A`` at
 91.96 ps), and sign-off found 7 of them at SS (section 4). r16's second
-round, whose port wires ran on M6, left none. The round must also treat a
-slow port net: size its driver, or chain it towards the port's pin.
+round, whose port wires ran on M6, left none. A chain of buffers cannot end
+on a port, so ``eco.tcl`` now gives the second round a step that sizes the
+driver of each output port whose port or driver output is over 85 ps on
+the extraction, to the next buffer strength at its threshold voltage
+(``size_slow_port_drivers``). Tried on r18's first-round tile in a scratch
+repair session (8 threads, the route not run), it took 22 port drivers from
+BUFx3 to BUFx6f, 11 of them on the ECC bus and 11 on ``pt_out_data``
+(85.0 to 98.5 ps), and the repair's own estimate then listed one pin over
+90 ps, ``hold_buffer_27/Y`` at 90.8 ps, whose loads the chains do not
+reach since its own output is the slow pin. The next whole run judges it
+on the extraction.
 
 4. Sign-off
 ===========

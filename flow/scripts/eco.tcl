@@ -213,6 +213,47 @@ proc chain_slow_nets { threshold target } {
   puts "eco: [llength $chains] slow nets, $index chain buffers"
 }
 
+
+# Output ports still slow on the extraction
+# In run r18 the second round left five output ports of the pass-through ECC
+# bus at 90.9 to 97.9 ps at SS: their BUFx3 drivers stand 20 um from the
+# east edge, and the port wires ran on M2 and M3. A chain of buffers cannot
+# end on a port, so the driver of such a port, or of a net whose driver's
+# own output is slow, gets the next drive strength of its buffer family
+# (BUFx2 to BUFx6f, up to BUFx12f), at its threshold voltage.
+proc size_slow_port_drivers { threshold } {
+  set sizes {BUFx2 BUFx3 BUFx4 BUFx4f BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
+  set next  [dict create BUFx2 BUFx6f BUFx3 BUFx6f BUFx4 BUFx6f BUFx4f BUFx6f BUFx6f BUFx12f BUFx8 BUFx12f BUFx10 BUFx12f]
+  set resized 0
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if { [$bterm getIoType] != "OUTPUT" || [$bterm getNet] == "NULL" } {
+      continue
+    }
+    set net    [$bterm getNet]
+    set driver [$net getFirstOutput]
+    if { $driver == "NULL" } {
+      continue
+    }
+    set port_slew   [get_property [sta::find_pin [$bterm getName]] slew_max]
+    set inst        [$driver getInst]
+    set driver_slew [get_property [sta::find_pin [$inst getName]/[[$driver getMTerm] getName]] slew_max]
+    if { max($port_slew, $driver_slew) <= $threshold } {
+      continue
+    }
+    set master [[$inst getMaster] getName]
+    if { ![regexp {^(BUFx[0-9]+f?)_ASAP7_75t_([RLS]+)$} $master -> size vt] || ![dict exists $next $size] } {
+      puts [format "eco: port %s at %.1f ps, driver %s (%s) not resized" [$bterm getName] $port_slew [$inst getName] $master]
+      continue
+    }
+    set target [dict get $next $size]_ASAP7_75t_$vt
+    replace_cell [$inst getName] $target
+    puts [format "eco: port %s at %.1f ps (driver output %.1f ps), %s from %s to %s" \
+      [$bterm getName] $port_slew $driver_slew [$inst getName] $master $target]
+    incr resized
+  }
+  puts "eco: $resized port drivers resized"
+}
+
 if { $round == 1 } {
   repair_design -slew_margin 10 -cap_margin 10
   report_check_types -max_slew -max_capacitance -violators > $reports_dir/5_3_eco_repaired_electrical.rpt
@@ -222,6 +263,7 @@ if { $round == 1 } {
   repair_timing -hold -hold_margin 5
 } else {
   chain_slow_nets 85 50
+  size_slow_port_drivers 85
 }
 
 # Only the cells locked here are released again: the SRAMs were LOCKED

@@ -222,7 +222,6 @@ proc chain_slow_nets { threshold target } {
 # own output is slow, gets the next drive strength of its buffer family
 # (BUFx2 to BUFx6f, up to BUFx12f), at its threshold voltage.
 proc size_slow_port_drivers { threshold } {
-  set sizes {BUFx2 BUFx3 BUFx4 BUFx4f BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
   set next  [dict create BUFx2 BUFx6f BUFx3 BUFx6f BUFx4 BUFx6f BUFx4f BUFx6f BUFx6f BUFx12f BUFx8 BUFx12f BUFx10 BUFx12f]
   set resized 0
   foreach bterm [[ord::get_db_block] getBTerms] {

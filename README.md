@@ -65,8 +65,9 @@ The table gives each target with its figure from the sign-off run of r18
 | equivalence, RTL match, structure, crossings, LVS, grid, macros | pass | pass | r18 |
 | hand-off views | build and agree | abstract matches the database; timing models within 5 ps of flat timing at 58 port checks per corner | r18 |
 
-Open: the 7 slew misses at SS, where the second ECO round must also cut
-port nets (or size their drivers); clock nets that leave M6 and M7 near
+Open: the 7 slew misses at SS (the second ECO round now sizes slow port
+drivers, tried in its repair session on r18's tile but not yet through a
+route and sign-off); clock nets that leave M6 and M7 near
 their pins; hold buffers beyond need, because the repair sessions load both
 corners and see more skew than the sign-off; the placement buffers that the
 timing-driven placement keeps; release 1.0, which needs SIGNOFF PASS from a

@@ -14,9 +14,18 @@ set_routing_layers -signal M2-M7 -clock M6-M7
 # their jogs stay on M6 and M7 (clock_guides.tcl).
 source [file dirname [info script]]/clock_guides.tcl
 add_clock_guide_twins {core_clk fabric_clk reg_clk}
+# This route serves the extraction that the swap stage and the first ECO
+# round repair against, and nothing else: the first round's route session
+# (eco_route.tcl) removes every wire and draws the tile again from the
+# guides. So the router stops after its first iteration, which connects
+# every net along its guides; the later iterations clear spacing and short
+# markers by moving wires locally. In r21 the first iteration took 16 of
+# the stage's 86 minutes and left 27,327 markers; the other 70 minutes went
+# to iterations that the first round then redrew.
 detailed_route \
-  -output_drc $reports_dir/5_2_route_drc.rpt \
-  -verbose    1
+  -output_drc     $reports_dir/5_2_route_drc.rpt \
+  -droute_end_iter 1 \
+  -verbose        1
 
 # ASAP7's LEFs carry no antenna rules, so the check finds nothing to repair.
 check_antennas -report_file $reports_dir/5_2_route_antennas.rpt

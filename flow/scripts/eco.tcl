@@ -27,23 +27,29 @@ if { $round == 1 } {
 
 read_db $results_dir/$source_stage.odb
 set ::clock_tree_built 1
+
+# ----------------------------------------------------------------------------
+# Extracted parasitics, then constraints
+# ----------------------------------------------------------------------------
+# The kit has one set of extraction rules. The SPEF is read for each corner,
+# because a single read leaves the fast corner on the slow one's values. The
+# swap stage changed no wire, so its extraction of the routed tile holds.
+# The extraction is read before the constraints, as at sign-off: the port
+# budgets count from the mean clock arrival at the registers
+# (at_mean_arrival), which the constraints take when they are read. Read
+# first, the constraints took it without wire delay (311.9 ps for
+# fabric_clk on r21's first-round database against 323.8 ps), and the
+# rounds saw the input paths about 4 ps better than sign-off did
+# (specification, section 10).
+foreach corner $corner_names {
+  read_spef -corner $corner $results_dir/$spef
+}
 read_constraints
 read_scan_constraints
 check_constraints
 time_shift_paths
 source $platform_dir/setRC.tcl
 set_routing_layers -signal M2-M7 -clock M6-M7
-
-# ----------------------------------------------------------------------------
-# Extracted parasitics
-# ----------------------------------------------------------------------------
-# The kit has one set of extraction rules. The SPEF is read for each corner,
-# because a single read leaves the fast corner on the slow one's values. The
-# swap stage changed no wire, so its extraction of the routed tile holds.
-
-foreach corner $corner_names {
-  read_spef -corner $corner $results_dir/$spef
-}
 report_clock_slack $reports_dir/${prefix}_before.rpt
 report_check_types -max_slew -max_capacitance -violators > $reports_dir/${prefix}_before_electrical.rpt
 

@@ -17,10 +17,6 @@ if { $round == 1 } {
 
 read_db $results_dir/${prefix}_placed.odb
 set ::clock_tree_built 1
-read_constraints
-read_scan_constraints
-check_constraints
-time_shift_paths
 source $platform_dir/setRC.tcl
 set_routing_layers -signal M2-M7 -clock M6-M7
 
@@ -42,8 +38,11 @@ proc read_extracted { name } {
 # route stage, and the incremental global route of the nets that the round
 # changed). A route that kept the untouched nets' wires stopped in its
 # second or third iteration with DRT-1231 on scan inputs of cells that the
-# round had not touched (run r16, three attempts on three different pins);
-# redrawn from the guides, the tile routes as the detailed-route stage does.
+# round had not touched (run r16, three attempts on three different pins),
+# and so did a route that kept them in a fresh session from this database
+# (the second round of r21, in its third iteration, on
+# u_passthrough.pt_out_data[267]$_DFF_P_/SI); redrawn from the guides, the
+# tile routes as the detailed-route stage does.
 set block [ord::get_db_block]
 set destroyed 0
 foreach net [$block getNets] {
@@ -78,6 +77,12 @@ write_stage $stage
 # The extraction rewrites the session's wires, so it comes after the database
 # is written.
 read_extracted $stage
+
+# The constraints come after the extraction, as at sign-off (eco.tcl).
+read_constraints
+read_scan_constraints
+check_constraints
+time_shift_paths
 report_clock_slack $reports_dir/${prefix}_routed.rpt
 report_check_types -max_slew -max_capacitance -violators > $reports_dir/${prefix}_routed_electrical.rpt
 

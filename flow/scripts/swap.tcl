@@ -6,23 +6,25 @@ source [file dirname [info script]]/common.tcl
 
 read_db $results_dir/5_2_route.odb
 set ::clock_tree_built 1
-read_constraints
-read_scan_constraints
-check_constraints
-time_shift_paths
-source $platform_dir/setRC.tcl
 
 # ----------------------------------------------------------------------------
-# Extracted parasitics
+# Extracted parasitics, then constraints
 # ----------------------------------------------------------------------------
 # The kit has one set of extraction rules. The SPEF is read for each corner,
-# because a single read leaves the fast corner on the slow one's values.
+# because a single read leaves the fast corner on the slow one's values. The
+# constraints come after it, as in eco.tcl, so that the port budgets count
+# from the mean clock arrival with wire delay.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $results_dir/5_2_route.spef
 foreach corner $corner_names {
   read_spef -corner $corner $results_dir/5_2_route.spef
 }
+read_constraints
+read_scan_constraints
+check_constraints
+time_shift_paths
+source $platform_dir/setRC.tcl
 report_clock_slack $reports_dir/5_3_swap_before.rpt
 
 source [file dirname [info script]]/threshold_swaps.tcl

@@ -28,10 +28,11 @@ if { [lsearch -exact $corner_names slow] < 0 } {
   error "corner derates: CORNERS must name the slow corner"
 }
 
-# The repair sessions read the constraints before the parasitics, so the
-# port budgets take their reference pins from clock arrivals without wire
-# delay; the sign-off reads the parasitics first. DERATE_ORDER=parasitics
-# reads them in the sign-off's order.
+# Up to commit dad9732 the repair sessions read the constraints before the
+# parasitics, so the port budgets took their reference pins from clock
+# arrivals without wire delay; the sign-off reads the parasitics first, and
+# so do the repair sessions from dad9732 on. DERATE_ORDER=constraints gives
+# the earlier order, DERATE_ORDER=parasitics the sign-off's.
 set order [expr {[info exists ::env(DERATE_ORDER)] ? $::env(DERATE_ORDER) : "constraints"}]
 if { $order ni {constraints parasitics} } {
   error "corner derates: DERATE_ORDER must be constraints or parasitics"

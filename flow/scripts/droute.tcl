@@ -17,11 +17,12 @@ add_clock_guide_twins {core_clk fabric_clk reg_clk}
 # This route serves the extraction that the swap stage and the first ECO
 # round repair against, and nothing else: the first round's route session
 # (eco_route.tcl) removes every wire and draws the tile again from the
-# guides. So the router stops after its first iteration, which connects
-# every net along its guides; the later iterations clear spacing and short
-# markers by moving wires locally. In r21 the first iteration took 16 of
-# the stage's 86 minutes and left 27,327 markers; the other 70 minutes went
-# to iterations that the first round then redrew.
+# guides. So the router stops after its first two iterations (the option
+# names the last iteration to run, counted from 0), which connect every
+# net along its guides and clear most markers; the later iterations clear
+# the rest by moving wires locally. In r21 the first two iterations took
+# 37 of the stage's 86 minutes and left 5,998 markers; in r22 they took 34
+# minutes.
 detailed_route \
   -output_drc     $reports_dir/5_2_route_drc.rpt \
   -droute_end_iter 1 \

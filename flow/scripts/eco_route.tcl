@@ -63,7 +63,19 @@ add_clock_guide_twins {core_clk fabric_clk reg_clk}
 
 # The router's markers are written every fourth iteration as well, so that
 # violations that stay over many iterations can be read while it runs.
-detailed_route -output_drc $reports_dir/${prefix}_drc.rpt -drc_report_iter_step 4 -verbose 1
+# The first round's route serves only the extraction that the second round
+# repairs against, since the second round's route draws the whole tile
+# again from the guides; like the detailed-route stage (droute.tcl), it
+# stops after its first two iterations (iterations 0 and 1). On r21's and
+# r22's detailed-route databases, which share their placement and guides,
+# the slew at SS of the route stopped there differed from the finished
+# route's by more than 10 ps on 44 of 65,453 pins over 45 ps, and by at
+# most 19.4 ps. The second round's route runs to the end.
+set route_options {}
+if { $round == 1 } {
+  set route_options {-droute_end_iter 1}
+}
+detailed_route -output_drc $reports_dir/${prefix}_drc.rpt -drc_report_iter_step 4 -verbose 1 {*}$route_options
 check_placement -verbose
 check_antennas -report_file $reports_dir/${prefix}_antennas.rpt
 

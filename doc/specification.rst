@@ -599,10 +599,13 @@ to its pass-through register, met setup by these margins:
 The flow saw 3.6 ps more on this path than a session set up as the
 sign-off's. On r21's final tile the sign-off's worst setup path is this
 one at +1.8 ps, where the flow's last report gave +5.7 ps on
-``fabric_clk`` (r19: +1.5 ps on ``pt_in_valid`` against +6.9 ps). Reading the parasitics before the
-constraints in the repair sessions would make the flow pessimistic here by
-the derate instead (-5.2 ps against +3.3 ps); that change has not been
-through a run.
+``fabric_clk`` (r19: +1.5 ps on ``pt_in_valid`` against +6.9 ps). From
+commit dad9732 on, the repair sessions (the swap stage, both ECO rounds and
+the threshold swaps after each ECO route) read the parasitics before the
+constraints, so that they are pessimistic here by the derate instead
+(-5.2 ps against +3.3 ps on this database). In run r22 the flow's last report gave +5.2 ps on
+``fabric_clk`` at SS and the sign-off +16.2 ps, on the input path from
+``pt_in_data[159]``.
 
 ``make idle-cells`` lists the cells without a function. In r14b these were
 23 clock buffers without a load and 35 that drove only a dummy load, all

@@ -44,6 +44,7 @@ and the router's violations in the DRC column.
    r19b  .         global route (trial)  -8.1       -30.4       +1.9    0           .     .
    r20   1072aab   ECO 1 place (stopped) +5.0       0           +5.0    0           0     .
    r21   1072aab   clean clone, sign-off +1.8       0           +9.1    0           0     10,281
+   r22   dad9732   from grt, sign-off    +16.2      0           +9.1    0           0     10,294
    ===== ========= ===================== ========== =========== ======= =========== ===== ============
 
 r11 ran the ECO stage on the tile of r10a. Its result is worse in setup and
@@ -135,3 +136,14 @@ ECO round did not size (a BUFx5 driver with no next size, and a port at
 84.0 ps under the round's threshold before its route). The own clock slew
 check passes, and clock layers stay at 68 of 720 nets (r19: 69 of 721).
 r19 remains the last run that passed.
+
+r22 ran ``make signoff`` of commit dad9732 in a fresh clone whose build
+folder held r21's databases up to the global route, which no changed file
+feeds (``r22_repair_order_and_route_stop.rst``). Its repair sessions read
+the extraction before the constraints, as the sign-off does, its detailed
+route stops after two iterations, and its second ECO round sizes a BUFx5
+to BUFx12f and output port drivers from 77 ps. **SIGNOFF PASS**: 28 checks
+pass, with no pin over 90 ps at any corner, setup +16.2 ps at SS and hold
++9.1 ps at FF. Every own check passes except clock layers (52 of 720
+nets). It is not a clean-checkout run; r22 is the decisive run, and r19
+remains the last clean-checkout run that passed.

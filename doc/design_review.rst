@@ -51,8 +51,8 @@ the verification plan.
                  eight cycles                         holds a write to the same SRAM         ``fsa_bank_pipe``, checked in      pipe with one more register stage
                                                                                              every bench run from eight cycles
                                                                                              after a reset
-   R12  minor    the 25 fF SRAM clock pin on a leaf   each SRAM clock pin on its own x8 leaf own clock slew check               passes in r21: 0 of 12,305 tree pins over 60 ps
-                 net breaks the 60 ps clock slew      buffer                                 (``check-clock-slew``) on the      (worst 53.5 ps at SS, 41.9 ps at FF); sign-off's
+   R12  minor    the 25 fF SRAM clock pin on a leaf   each SRAM clock pin on its own x8 leaf own clock slew check               passes in r22: 0 of 12,305 tree pins over 60 ps
+                 net breaks the 60 ps clock slew      buffer                                 (``check-clock-slew``) on the      (worst 52.4 ps at SS, 40.6 ps at FF); sign-off's
                                                                                              routed tile; sign-off's clock slew clock check passes (register clock pins at TT
                                                                                              at TT                              26.2 ps). r16 failed with 49 pins, on the tree
                                                                                                                                 builder's upper ``core_clk`` nets.
@@ -62,18 +62,20 @@ the verification plan.
    R14  minor    a 97 um port net on a BUFx2 breaks   bus buffers within about 60 um of      sign-off's transition check at SS, passes in r19 at SS, TT and FF (worst 87.5 ps at
                  90 ps                                their pins                             TT and FF; own transition check    ``pt_out_ecc[13]``, SS), after the second ECO round
                                                                                                                                 sized 24 slow port drivers from BUFx3 to BUFx6f.
-                                                                                                                                r21 fails at SS on 2 output ports
+                                                                                                                                r21 failed at SS on 2 output ports
                                                                                                                                 (``pt_out_data[230]`` 100.9 ps, ``pt_out_ecc[16]``
-                                                                                                                                90.35 ps) that the round did not size; r18 failed
-                                                                                                                                at SS on 7 pins.
+                                                                                                                                90.35 ps) that the round did not size; r22 passes
+                                                                                                                                at SS, TT and FF (worst 89.4 ps at SS) with both
+                                                                                                                                sized; r18 failed at SS on 7 pins.
    ==== ======== ==================================== ====================================== ================================== ==================================================
 
 R12 is closed since r18 by the designed clock distribution of the
 clock-tree stage (run r17). The fill that R13 names was not measured. R14,
 open again in r18 on output ports of the pass-through ECC bus, was closed in
 r19 by the second ECO round's sizing of slow port drivers and is open again
-in r21 on two output ports that the round did not size; the round's table
-and port threshold are changed for the next run.
+in r21 on two output ports that the round did not size. With the round's
+table extended (BUFx5 to BUFx12f) and output port drivers sized from 77 ps,
+r22 passes again; r22 is not a clean-checkout run.
 
 2. Second review
 ================

@@ -199,3 +199,15 @@ The first ECO round's route now stops after two iterations as well
 minutes less, which brings a whole run to about 5 h 10 min on 14 threads.
 That change has not been through a run. The next run is a whole ``make
 signoff`` from a fresh clone with an empty build folder.
+
+Three of the 18 clock nets without M6 or M7 wire are the port nets, from
+each M5 port pin on the north edge to the A pin of its BUFx12f port buffer.
+On r22's final database (read at one thread) the A pins of
+``clock_port_buffer_core_clk`` and ``clock_port_buffer_reg_clk`` lie
+1.57 um below their port pins and that of ``clock_port_buffer_fabric_clk``
+2.1 um, one row lower: the buffers stand two and three rows below the top
+row of the core, where the clock-tree stage's move clear of the supply
+straps left them. The own check allows wire below M6 within 1.5 um of a
+pin, so a port buffer one row higher, with its A pin under its port, would
+take these three nets off the list; it needs a place in the top rows that
+clears the straps.

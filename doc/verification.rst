@@ -99,7 +99,9 @@ gives what each run covers and the review findings that it answers.
                                update and by the exporter, poisoned words, bursts on
                                a bad word, ``SEC_COUNT``, ``DED_COUNT``,
                                ``DED_LOCATION``, injection held through the sweep, the
-                               export and other banks
+                               export and other banks, a double injection with equal
+                               bit numbers on a data bit and on a check bit that
+                               leaves the word clean
    ``test=ecc_sweep``          a single-bit error at every bit of the code word in      R2
                                every bank, read by an update, and at every bit once
                                more, found by the exporter; a double error of every

@@ -334,7 +334,7 @@ module fsa_bank_pipe
 
   // Error injection
   assign inject_taken = p5_valid & inject_armed & inject_bank == 2'(BANK);
-  assign inject_mask  = (CODE_WIDTH'(1) << inject_first) | (inject_double ? CODE_WIDTH'(1) << inject_second : '0);
+  assign inject_mask  = (CODE_WIDTH'(1) << inject_first) ^ (inject_double ? CODE_WIDTH'(1) << inject_second : '0);
 
   // --------------------------------------------------------------------------
   // P6 write

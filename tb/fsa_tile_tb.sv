@@ -1787,6 +1787,8 @@ module fsa_tile_tb;
     logic [9:0]  flow_double_update;
     logic [9:0]  flow_double_export;
     logic [9:0]  flow_after_export;
+    logic [9:0]  flow_equal_data;
+    logic [9:0]  flow_equal_check;
     watchdog_ns = 17000.0;
     ready_mode  = READY_HIGH;
     flow_single_export = {8'd17, 2'd2};
@@ -1794,6 +1796,8 @@ module fsa_tile_tb;
     flow_double_update = {8'd51, 2'd3};
     flow_double_export = {8'd70, 2'd0};
     flow_after_export  = {8'd90, 2'd1};
+    flow_equal_data    = {8'd240, 2'd0};
+    flow_equal_check   = {8'd241, 2'd1};
     flows = '{flow_single_export, flow_single_update, flow_double_update, flow_double_export,
               flow_after_export, {8'd200, 2'd2}};
 
@@ -1877,6 +1881,16 @@ module fsa_tile_tb;
     model_record[1][flow_double_export]   ^= data_mask(3, 122, 1'b1);
     model_poisoned[1][flow_double_export]  = 1'b1;
     ded_expected += 2;
+
+    // Equal bit numbers in a double injection leave the word clean
+    arm_injection(inject_value(2'd0, 5, 5, 1'b1));
+    push_current(flow_equal_data);
+    wait_source_empty();
+    expect_consumed(inject_value(2'd0, 5, 5, 1'b1));
+    arm_injection(inject_value(2'd1, 122, 122, 1'b1));
+    push_current(flow_equal_check);
+    wait_source_empty();
+    expect_consumed(inject_value(2'd1, 122, 122, 1'b1));
 
     // Single-bit errors at random places in every bank, each read by an update
     for (int i = 0; i < 12; i++) begin

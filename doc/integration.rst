@@ -86,9 +86,8 @@ specification.
 The pass-through stage lives in ``fabric_clk`` alone, and the record path and
 the export stream in ``core_clk`` alone. In the shift mode the register
 port's crossings keep the bounds that they have in functional use and have no
-hold check, because each destination is a synchronizer or a register that is
-loaded only after a synchronized handshake, and because with ``scan_en`` high
-no flop samples its data input.
+hold check, because with ``scan_en`` high no flop samples its data input.
+Section 7 gives the rule for capture cycles.
 
 4. Resets
 =========
@@ -104,7 +103,7 @@ interface document, section 7.
    reset            minimum low time
    ================ ==============================================
    ``core_rst_n``   32 ``core_clk`` cycles and 5 ``reg_clk``
-                    cycles (25 ns)
+                    cycles (29.1 ns at the rated clocks)
    ``reg_rst_n``    4 ``reg_clk`` cycles (20 ns)
    ``fabric_rst_n`` 4 ``fabric_clk`` cycles (4 ns)
    ================ ==============================================
@@ -119,8 +118,9 @@ first epoch uses the values present when the sweep ends, and later writes of
 
 The record source must stamp each record's epoch bit from ``md_epoch`` and
 keep its latency from that stamp to the port within ``GRACE`` - 24 cycles.
-``md_epoch`` is undefined until the core reset has acted and is 0 once the
-sweep ends, so a record stamped earlier can be counted in ``LATE_COUNT``.
+``md_epoch`` is undefined until the core reset has acted, and is 0 from the
+cycle in which the reset acts until the first flip. A record stamped before
+the reset acted can be counted in ``LATE_COUNT``.
 The export receiver may stall ``ex_ready`` for any time. A stall that outlasts
 an epoch stretches the next epoch and raises ``OVERRUN_COUNT``, so the
 receiver should drain one export well within the shortest epoch of 4,096
@@ -167,6 +167,17 @@ first stage of a synchronizer. The scan flop (SDFHx1) has only an inverted
 output, so each stage of a chain inverts the shifted data. The order of each chain, its
 ``scan_in`` and ``scan_out`` ports and its latches are written to
 ``netlist/scan_chains.txt`` by ``make handoff``.
+
+``reg_clk`` and ``core_clk`` must not be pulsed in the same capture cycle, or
+else the endpoints named below must be masked. In a capture cycle ``scan_en``
+is low, and the patterns may have loaded the register port's handshake flops
+with any value. With one tester clock on all three ports the ``reg_clk`` tree
+reaches its flops about 200 ps before the ``core_clk`` tree. The paths from
+the register port's held request (``u_csr_port.request_*``) into the core
+registers, the read data register and the request synchronizer then race.
+No mode times them. Run r09, made before the shift mode's exceptions on the
+register port's crossings were added, had 91 endpoints failing hold at SS
+across them (worst -114.4 ps).
 
 8. Status of the views
 ======================

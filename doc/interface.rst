@@ -15,13 +15,13 @@ Three clocks are asynchronous to each other in the functional mode.
 
 .. table:: Clocks and resets
 
-   ============== ========== ============== =====================================
-   clock          period     reset          logic
-   ============== ========== ============== =====================================
-   ``core_clk``   909 ps     ``core_rst_n`` record path, memories, exporter, registers
+   ============== ========== ================ =========================================
+   clock          period     reset            logic
+   ============== ========== ================ =========================================
+   ``core_clk``   909 ps     ``core_rst_n``   record path, memories, exporter, registers
    ``fabric_clk`` 1,000 ps   ``fabric_rst_n`` pass-through stage
-   ``reg_clk``    5,000 ps   ``reg_rst_n``  register port handshake
-   ============== ========== ============== =====================================
+   ``reg_clk``    5,000 ps   ``reg_rst_n``    register port handshake
+   ============== ========== ================ =========================================
 
 Every reset is active low and asynchronous at the port. Each is synchronized
 in its own domain by two flops before it acts, and acts synchronously.
@@ -215,6 +215,8 @@ A single-bit error in a check bit is corrected like any other and counted in
 ``SEC_COUNT``. The exporter checks and counts every word also when it clears
 the memory silently. An update that reads an uncorrectable word is lost: it
 is counted in ``DED_COUNT`` only, and the word is written back poisoned.
+Later records that hit the poisoned cache entry are lost too and are not
+counted.
 
 A flow's cache entry stays valid after its write-back, so a later record for
 the flow reads the entry and not the SRAM. A record reads the SRAM again only
@@ -229,7 +231,8 @@ The epoch bit is one bit wide, so a record stamped more than one epoch
 before it moves is counted in the later epoch of the same memory.
 
 ``DED_LOCATION`` holds the first uncorrectable word found after reset and
-keeps it until the next reset.
+keeps it until the next reset. Of several found in one cycle, the pipe of the
+lowest bank comes first and the exporter last.
 
 5. Behaviour at the ports
 =========================
@@ -240,8 +243,9 @@ keeps it until the next reset.
 After a core reset the tile clears both epoch memories, which takes 256 core
 cycles, and then raises ``md_ready``. Memory 0 is current and ``md_epoch`` is
 0. With records spread over the banks (no bank twice in any four consecutive
-records) the tile takes one record in every cycle. A burst on one flow also
-runs at one record a cycle.
+records), or all of one flow, the tile takes one record in every cycle once
+the last 64 records have kept to that. After records that broke this rule the
+tile can stall for up to about 30 records while its bank queues drain.
 
 The source should stamp each record's epoch bit from ``md_epoch`` when it
 forms the record. A record is counted once, in the memory named by its epoch
@@ -255,9 +259,11 @@ after their stamp was read loses no record.
 ----------
 
 The epoch timer counts core cycles from the last flip (from the end of the
-sweep for the first epoch). When it reaches the active epoch length the
-tile flips, unless the other memory has not finished its export. The flip
-then waits until that export ends, and ``OVERRUN_COUNT`` rises by one. At the
+sweep for the first epoch). The sweep ends one cycle before ``md_ready``
+rises, so the first flip follows ``md_ready`` by ``EPOCH_LENGTH`` - 1 cycles.
+When the timer reaches the active epoch length the tile flips, unless the
+other memory has not finished its export. The flip then waits until that
+export ends, and ``OVERRUN_COUNT`` rises by one when the wait begins. At the
 flip:
 
 - the other memory becomes current, and ``md_epoch`` shows it from the
@@ -275,13 +281,16 @@ last operation has drained, the exporter sends it (``export_enable`` set) or
 clears it silently, and writes every word back as zero. ``export_enable`` and
 ``tile_id`` are latched when the memory closes, so a write during an export
 changes only the next export. A full export of 1,152 words takes 1,152 cycles
-with ``ex_ready`` high and a short start, well inside the shortest epoch.
+with ``ex_ready`` high and a short start, well inside the shortest epoch. A
+silent clear takes 1,024 cycles and a short start.
 
 5.3 Export stream
 -----------------
 
 The export stream sends 18 words a packet and 64 packets an export in flow
-order, with no gap between packets while ``ex_ready`` stays high. ``ex_ready``
+order. ``ex_valid`` stays high from the first header of an export to its last
+trailer, so a word moves in every cycle in which ``ex_ready`` is high, also
+right after a stall. ``ex_ready``
 may be held low for any time. The tile keeps its counts meanwhile, and a flip
 that finds the export unfinished waits for it (the epoch is stretched).
 
@@ -295,8 +304,9 @@ read (0 for a write). The user then lowers ``csr_req``, and the tile lowers
 ``csr_ack`` in the next ``reg_clk`` cycle. Address, data and direction must be
 held while ``csr_req`` is high. A new request may be raised in the cycle after
 ``csr_ack`` falls; the tile starts it when the previous transfer across the
-clock domains has returned to idle. An access takes about 8 ``reg_clk``
-cycles.
+clock domains has returned to idle. At the rated clocks ``csr_ack`` rises at
+most five ``reg_clk`` cycles after ``csr_req``, and a whole four-phase access
+takes about 8 ``reg_clk`` cycles.
 
 5.5 Pass-through stage
 ----------------------
@@ -336,8 +346,9 @@ resource.
                                              completes; the order against a write in the same cycle is free
    register access during a core reset       not acknowledged until the core is out of reset; then done once
                                              (a write is done again if its first try was cut, which is harmless)
-   register access during a reg reset        abandoned, ``csr_ack`` stays low; a request still high after the
-                                             reset is served as a new access
+   register access during a reg reset        abandoned, ``csr_ack`` stays low, and an abandoned write may or may
+                                             not have been done; a request still high after the reset is served
+                                             as a new access
    two flips with the export stalled         second flip waits, ``OVERRUN_COUNT`` + 1, no epochs merge
    ========================================= ==================================================================
 
@@ -354,8 +365,8 @@ domain alone does and its minimum length at the port.
    ================ ============================ ==============================================================
    ``core_rst_n``   32 ``core_clk`` cycles and   clears the record path, cache, pipes, exporter, epoch state
                     5 ``reg_clk`` cycles         and registers; ``md_ready`` and ``ex_valid`` low; after release
-                    (25 ns)                      the sweep clears both memories (256 cycles); counts in flight
-                                                 are lost
+                    (29.1 ns at the rated        the sweep clears both memories (256 cycles); counts in flight
+                    clocks)                      are lost
    ``reg_rst_n``    4 ``reg_clk`` cycles (20 ns) clears the register port handshake; ``csr_ack`` low; the core
                                                  registers keep their values
    ``fabric_rst_n`` 4 ``fabric_clk`` cycles      loads the pass-through data register every cycle while active;

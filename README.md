@@ -106,12 +106,17 @@ The views' own checks (timing models against flat timing at 58 port checks
 per corner, abstract against the database) pass on r19 and fail on their
 deliberate faults. Commits after b3443c4 change the clock-tree stage and
 the second ECO round (trial r19b), and the repair sessions' reading order; runs r21 and r22 took them through the flow
-(section Status), but the release views are those of r19.
+(section Status), but the release views are those of r19. The release's
+RTL inverts one bit of the code word on a double `ECC_INJECT` with equal
+bit numbers, where the interface document asks for no change; 1b4338a
+mends it.
 
 ## RTL freeze
 
 The RTL is frozen at commit 2240ba7. Any later change to `rtl/` needs a
-reason from a report, a review finding or a failing test. The die outline
+reason from a report, a review finding or a failing test. Two have been
+made: 1682973 (a bench assertion outside synthesis) and 1b4338a (the bank
+pipe's error-injection mask, on a failing `test=ecc`). The die outline
 that 52 % starting utilization and the 1.4:1 aspect fix is 222.53 um by
 159.57 um, 35,509 um2 (core 220.37 um by 157.41 um, 34,688 um2).
 

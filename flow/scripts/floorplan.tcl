@@ -24,9 +24,12 @@ set dbu   [$block getDbUnitsPerMicron]
 # ----------------------------------------------------------------------------
 # Outline
 # ----------------------------------------------------------------------------
-# The core holds the synthesized cells and the SRAMs at 52 % utilization, in
-# 1.4:1 with the long side east-west. The die adds a margin of four rows, so
-# that pins at the die edge never touch a strap of the core grid.
+# The outline was fixed at RTL freeze, where the core held the synthesized
+# cells and the SRAMs at 52 % utilization in 1.4:1 with the long side
+# east-west: 583 rows of 4,081 sites. A later netlist keeps it, because the
+# die area has a limit and a few hundred more cells would otherwise grow the
+# die past it. The die adds a margin of four rows, so that pins at the die
+# edge never touch a strap of the core grid.
 set cell_area  0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -39,15 +42,14 @@ foreach inst [$block getInsts] {
   }
 }
 
-set utilization 0.52
-set aspect      1.4
 set row_height  0.27
 set site_width  0.054
 set margin      1.08
+set core_rows   583
+set core_sites  4081
 
-set core_area   [expr {($cell_area + $macro_area) / $utilization}]
-set core_height [expr {round(sqrt($core_area / $aspect) / $row_height) * $row_height}]
-set core_width  [expr {round($core_height * $aspect / $site_width) * $site_width}]
+set core_height [expr {$core_rows * $row_height}]
+set core_width  [expr {$core_sites * $site_width}]
 set die_width   [expr {$core_width + 2 * $margin}]
 set die_height  [expr {$core_height + 2 * $margin}]
 

@@ -45,6 +45,7 @@ and the router's violations in the DRC column.
    r20   1072aab   ECO 1 place (stopped) +5.0       0           +5.0    0           0     .
    r21   1072aab   clean clone, sign-off +1.8       0           +9.1    0           0     10,281
    r22   dad9732   from grt, sign-off    +16.2      0           +9.1    0           0     10,294
+   r23   1b4338a   clean clone, sign-off +10.4      0           -9.1    0           0     10,343
    ===== ========= ===================== ========== =========== ======= =========== ===== ============
 
 r11 ran the ECO stage on the tile of r10a. Its result is worse in setup and
@@ -147,3 +148,17 @@ pass, with no pin over 90 ps at any corner, setup +16.2 ps at SS and hold
 +9.1 ps at FF. Every own check passes except clock layers (52 of 720
 nets). It is not a clean-checkout run; r22 is the decisive run, and r19
 remains the last clean-checkout run that passed.
+
+r23 ran the whole ``make signoff`` of commit 1b4338a, the mended
+error-injection mask, from a fresh clone with an empty build folder
+(``r23_clean_checkout.rst``), in 3 h 36 min. **SIGNOFF FAIL**: the netlist
+of the mended RTL grew the die that the floorplan derived from it to
+35,630 um2, past its limit, and the tree builder's long-wire buffers on
+the ``fabric_clk`` trunk, which the designed distribution did not replace,
+left 2 clock pins over 90 ps, 5 shift-mode hold misses from ``scan_in``
+(-9.1 ps at SS) and the pass-through registers about 60 ps later than in
+r22. ``core_clk`` port skew was 50.5 ps against 45.45. The floorplan now
+keeps the outline fixed at RTL freeze and the distribution replaces those
+buffers, judged at the floorplan and clock tree stages only. r23 is the
+decisive run of the current RTL. r22, of the RTL before the mend, is the
+last run that passed, and r19 the last clean-checkout run that passed.

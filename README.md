@@ -8,79 +8,99 @@ stage of the host data bus crosses the tile. It is one flat level on ASAP7,
 built for 1.1 GHz under the long-life set-up (6 % aging derate on 5 % OCV at
 the slow corner), with eight 256x128 SRAMs.
 
-![routed tile](runs/images/r22_final.png)
+![routed tile](runs/images/r23_final.png)
 
 ## Status
 
-The tile is **not signed off**. Release 1.0 is commit b3443c4 (run r19,
-section below), whose whole run gave **SIGNOFF PASS** with one own check
-failing (clock layers). The latest run is r22 (`runs/r22_repair_order_and_route_stop.rst`):
-`make signoff THREADS=14 SIGNOFF_FLAGS=--record` of commit dad9732 in a
-fresh clone whose build folder held run r21's databases up to the global
-route, which none of the commit's changes feeds, so that its stages ran
-from the detailed route on. Its verdict is **SIGNOFF PASS**, with 28 checks
-passed and no electrical row pending: no pin over 90 ps at any corner,
-setup +16.2 ps at SS and hold +9.1 ps at FF. It is not a run from a clean
-checkout; the last of those, r21 of commit 1072aab, was **SIGNOFF OPEN**
-on 2 output ports over 90 ps at SS, which the second ECO round now sizes.
+The tile is **not signed off**. The RTL was mended after release 1.0
+(commit 1b4338a: a double `ECC_INJECT` with equal bit numbers now leaves
+the word clean), and the one run of the current RTL, r23
+(`runs/r23_clean_checkout.rst`), gave **SIGNOFF FAIL**. It was `make
+signoff THREADS=14 SIGNOFF_FLAGS=--record` of 1b4338a from a fresh clone
+with an empty build folder, in 3 h 36 min. 24 checks passed, and four
+did not:
 
-Every own check of r22 passes except clock layers: 52 of 720 clock nets
-above the leaves have wire below M6 away from their pins, where the
-requirement puts them on M6 and M7 only. Four approaches have not closed
-it (the clock layer range of the global route, the designed upper
-distribution of r17, M6 and M7 guide twins from r18, and tree cells moved
-clear of the supply straps from r21), and it stays open in
-`signoff/pending` with its figure and cause. What is left is nets whose
-pins lie a few microns apart, which have no wire on M6 or M7 at all, and
-short pieces on M2 to M5 where the router changes track or leaves a pin;
-the count moves with the route alone (r21: 68, r22: 52).
+- die area, 35,630 um2 against at most 35,510, because the floorplan
+  derived the outline from the new netlist's area;
+- hold in the shift mode, -9.1 ps at SS on 3 endpoints and -3.8 ps at FF
+  on 2, from `scan_in` onto pass-through registers on a late `fabric_clk`
+  tree;
+- `core_clk` port skew, 50.5 ps against at most 45.45 ps at SS;
+- slew, open on its pending row: 2 clock buffer inputs on the
+  `fabric_clk` trunk at 114.1 and 110.8 ps at SS.
+
+When the sign-off command was run again on the same build with the
+pending list of commit adc59b2, which lists every miss with its figure and
+cause, it gave **SIGNOFF OPEN** (24 passed; open: slack, clocks,
+electrical, goals).
+
+The floorplan now keeps the outline fixed at RTL freeze (commit 3d15ba7),
+and the clock distribution replaces the tree builder's long-wire buffers
+on the `fabric_clk` trunk, which caused the slew, the late tree and the
+shift hold misses (commit fc8c1eb). Each fix was judged at its own stage
+on r23's databases and has not been through a whole run. The port skew
+has not been analysed. `signoff/pending` lists every miss with its figure
+and cause.
+
+The own checks of r23 pass except three. Clock slew and transition fail
+on the same three `fabric_clk` trunk pins over 60 ps (114.1 ps at SS).
+Clock layers fails on 51 of 681 clock nets above the leaves, which have
+wire below M6 away from their pins where the requirement puts them on M6
+and M7 only. Four approaches have not closed it (the clock layer range of
+the global route, the designed upper distribution, M6 and M7 guide twins,
+and tree cells clear of the supply straps). What is left is nets whose
+pins lie a few microns apart, with no wire on M6 or M7 at all, and short
+pieces on M2 to M5 where the router changes track or leaves a pin; the
+count moves with the route alone (r21: 68, r22: 52, r23: 51).
+
+The last run that passed is r22 (`runs/r22_repair_order_and_route_stop.rst`),
+of the RTL before the mend and from r21's databases up to the global
+route: **SIGNOFF PASS** with 28 checks, clock layers its only failing own
+check.
 
 Every SRAM delay, power and drop figure rests on the kit's typical-only
 view with a 10 % derate, so all slack, power and drop figures are
 estimates.
 
-The table gives each target with its figure from the sign-off of r22
-(final tile) unless another run is named; r19 is the last clean-checkout
-run that passed.
+The table gives each target with its figure from the sign-off of r23
+(final tile) unless another run is named.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup at SS, func (OCV, aging, uncertainty) | met | +16.2 ps (`pt_in_data[159]`); TT +154.9 ps, FF +204.7 ps | r22 |
-| hold, func and shift | met | +25.6 ps SS, +17.9 ps TT, +9.1 ps FF | r22 |
-| setup, shift | met | +4,239.2 ps SS | r22 |
-| transition, data | 90 ps | 0 over at SS, TT and FF; worst 89.4 ps at SS (r21: 2 over at SS) | r22 |
-| transition, clock buffer inputs | 90 ps | 0 over at SS, TT and FF | r22 |
-| transition, register clock pins | 60 ps | 0 over at TT, worst 26.2 ps | r22 |
-| clock tree pins (own check) | 60 ps | 0 of 12,305 over; worst 52.4 ps SS, 40.6 ps FF | r22 |
-| detailed-route violations | 0 | 0 after the second ECO round's route, which gives the final tile; DRC deck passes (the detailed-route stage stops after two router iterations, since the ECO rounds redraw the tile) | r22 |
-| signal routing layers | M1 to M7, M8 and M9 supply | no signal net above M7; M8 and M9 without signal wire | r22 |
-| clock nets above the leaves on M6 and M7 | only | 52 of 720 nets have wire below M6 away from pins (own check, open) | r22 |
-| static IR drop | 3 % per rail | VDD 1.42 %, VSS 1.73 % | r22 |
-| power at the workload (estimate, SRAM at typical) | . | 70.6 mW | r22 |
-| SLVT share of cells | at most 28 % | 2.13 % (1,704 of 80,068) | r22 |
-| outline | rectangle 1.4:1, long side east-west | die 222.53 x 159.57 um, core 220.37 x 157.41 um, 1.400:1 | r22 |
-| die area | at most 35,510 um2 | 35,509.8 um2 | r22 |
-| starting utilization | 52 % | 52.07 % (floorplan check) | r05 |
-| scan chains | 16, balanced within one flop | 16 of 543 or 544 flops; shift simulation passes through all 16 on the final netlist | r22 |
-| sustained update rate | 1,000 per 1,000 cycles | 1,000 (bench `test=workload`) | r19 |
-| placed instances | about 48,000, corrected to the measured size | 80,068 standard cells after routing; 52,277 instances in synthesis (specification, section 10) | r22 |
-| bench, coverage, mutants | pass; 90 %; 85 % and 70 % | 17 of 17 items; 99.1 % lines, 97.3 % branches; 29 of 30 and 20 of 20 (r22: bench, coverage and mutants pass) | r19 |
-| gate simulation | pass | 24 of 24 from four starts each | r22 |
-| equivalence, RTL match, structure, crossings, LVS, grid, macros | pass | pass | r22 |
-| hand-off views | build and agree | abstract matches the database; timing models within 5 ps of flat timing at 58 port checks per corner | r22 |
+| setup at SS, func (OCV, aging, uncertainty) | met | +10.4 ps (`pt_in_valid` to the pass-through data gate); TT +146.6 ps, FF +199.0 ps | r23 |
+| hold, func | met | +21.2 ps SS, +17.9 ps TT, +7.8 ps FF | r23 |
+| hold, shift | met | **missed**: -9.1 ps SS (3 endpoints), +4.4 ps TT, -3.8 ps FF (2 endpoints) | r23 |
+| setup, shift | met | +4,155.4 ps SS | r23 |
+| transition, data | 90 ps | 0 of 239,054 pins over at SS and FF (own check) | r23 |
+| transition, clock buffer inputs | 90 ps | **missed**: 2 over at SS (`wire39312/A` 114.1 ps, `wire39312_split_97/A` 110.8 ps), 1 at TT, 0 at FF | r23 |
+| transition, register clock pins | 60 ps | 0 over at TT, worst 22.5 ps | r23 |
+| clock tree pins (own check) | 60 ps | **missed**: 3 of 12,355 over at SS, 2 at FF; worst 114.1 ps SS | r23 |
+| skew at port registers | 45.45 ps `core_clk`, 50 ps `fabric_clk` | **missed**: `core_clk` 50.5 ps at SS (6 of 256 registers), 31.2 ps TT; `fabric_clk` 21.3 ps SS | r23 |
+| detailed-route violations | 0 | 0 after the second ECO round's route, which gives the final tile; DRC deck passes (the detailed-route stage and the first round's route stop after two router iterations, since the second round redraws the tile) | r23 |
+| signal routing layers | M1 to M7, M8 and M9 supply | routing check passes: no signal net above M7 | r23 |
+| clock nets above the leaves on M6 and M7 | only | **missed**: 51 of 681 nets have wire below M6 away from pins (own check) | r23 |
+| static IR drop | 3 % per rail | VDD 1.46 %, VSS 1.73 % | r23 |
+| power at the workload (estimate, SRAM at typical) | . | 70.6 mW | r23 |
+| SLVT share of cells | at most 28 % | 2.36 % (1,902 of 80,541) | r23 |
+| outline | rectangle 1.4:1, long side east-west | die 222.91 x 159.84 um, core 220.75 x 157.68 um, 1.400:1 | r23 |
+| die area | at most 35,510 um2 | **missed**: 35,630 um2; the fixed outline of 3d15ba7 is 35,509.8 um2 | r23 |
+| starting utilization | 52 % | 52.0 % on r23's derived core; 52.2 % in the fixed outline on r23's netlist (floorplan stage alone) | r23 |
+| scan chains | 16, balanced within one flop | 16 of 543 or 544 flops; shift simulation passes through all 16 on the final netlist | r23 |
+| sustained update rate | 1,000 per 1,000 cycles | 1,000 (bench `test=workload`) | r23 |
+| placed instances | about 48,000, corrected to the measured size | 80,541 standard cells after routing; 52,650 instances in synthesis (specification, section 10, from r22) | r23 |
+| bench, coverage, mutants | pass; 90 %; 85 % and 70 % | 17 of 17 items; 99.1 % lines, 97.3 % branches; 29 of 30 mutants caught, both mutant items pass | r23 |
+| gate simulation | pass | 24 of 24 from four starts each | r23 |
+| equivalence, RTL match, structure, crossings, LVS, grid, macros | pass | pass | r23 |
+| hand-off views | build and agree | abstract matches the database; timing models within 5 ps of flat timing at 58 port checks per corner | r23 |
 
-Open: clock nets that leave M6 and M7 near their pins (own check); hold
-buffers beyond need, because the repair sessions load both corners and see
-more skew than the sign-off; the placement buffers that the timing-driven
-placement keeps; no clean-checkout run of the current flow yet. From
-commit dad9732 the repair sessions read the extraction before the
-constraints, as the sign-off does, which took the worst setup at SS from
-+1.8 ps (r21) to +16.2 ps (r22). The first ECO round's route stops after
-two router iterations in the commit after r22's, not yet through a run; a
-whole run should then take about 5 h 10 min on 14 threads (r21: 6 h 34
-min). The picture shows the final tile of r22;
-`runs/r22_signoff_excerpt.txt` holds the sign-off's items and the own
-checks' summaries.
+Open: the four misses of r23 and its failing own checks, whose fixes
+have not been through a whole run (one takes about 3 h 40 min on 14
+threads, as r23 did), and the `core_clk` port skew, whose cause is not
+known; hold buffers beyond need, because the repair sessions load both
+corners and see more skew than the sign-off; the placement buffers that
+the timing-driven placement keeps. The picture shows the final tile of
+r23; `runs/r23_signoff_excerpt.txt` holds the sign-off's items and the
+own checks' summaries.
 
 ## Release 1.0
 
@@ -105,7 +125,7 @@ under `build/fsa_tile/handoff/`:
 The views' own checks (timing models against flat timing at 58 port checks
 per corner, abstract against the database) pass on r19 and fail on their
 deliberate faults. Commits after b3443c4 change the clock-tree stage and
-the second ECO round (trial r19b), and the repair sessions' reading order; runs r21 and r22 took them through the flow
+the second ECO round (trial r19b), and the repair sessions' reading order; runs r21 to r23 took them through the flow
 (section Status), but the release views are those of r19. The release's
 RTL inverts one bit of the code word on a double `ECC_INJECT` with equal
 bit numbers, where the interface document asks for no change; 1b4338a
@@ -165,7 +185,7 @@ the placed database, and the floorplan check.
 | `make cell-classes`, `idle-cells`, `hold-paths`, `corner-derates` | reports on a finished build: instances and area by origin and stage, cells without function in the final tile, hold buffers by the path that they repair, and setup at SS by path class with the repair sessions' corners and reading order against the sign-off's (`REPORT_RESULTS` may name another build's results); `make cell-classes-bad` shows that the accounting stops on an instance of unknown origin |
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan` | floorplan and scan targets on the placed database |
-| `make signoff` | the flow to GDS, `signoff run signoff/fsa_tile.toml`, every own check and the hand-off views with their checks (4 h 40 min on 14 threads with `make signoff THREADS=14` in run r12, before the ECO stage joined the chain; in r14 the stages to GDS took 2 h 52 min on 14 threads on an otherwise quiet machine, ECO stage 52 minutes, and the sign-off 17 minutes; in r16 each ECO round's route took 57 minutes, and the sign-off 21; r18, from a fresh clone, took 5 h 14 min in all, with 62 minutes of detailed route, about 59 for each ECO route and 25 for the sign-off; r22 took 4 h 18 min from the detailed route on, with a detailed-route stage of 37 minutes and ECO routes of 82 and 96; `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`) |
+| `make signoff` | the flow to GDS, `signoff run signoff/fsa_tile.toml`, every own check and the hand-off views with their checks (4 h 40 min on 14 threads with `make signoff THREADS=14` in run r12, before the ECO stage joined the chain; in r14 the stages to GDS took 2 h 52 min on 14 threads on an otherwise quiet machine, ECO stage 52 minutes, and the sign-off 17 minutes; in r16 each ECO round's route took 57 minutes, and the sign-off 21; r18, from a fresh clone, took 5 h 14 min in all, with 62 minutes of detailed route, about 59 for each ECO route and 25 for the sign-off; r22 took 4 h 18 min from the detailed route on, with a detailed-route stage of 37 minutes and ECO routes of 82 and 96; r23, from a fresh clone, took 3 h 36 min in all, with a detailed-route stage of 27 minutes, ECO routes of 30 and 55 and a sign-off of 23; `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`) |
 
 `build/` may be a link to a cache folder. Every result is rebuilt by `make`
 from committed files.

@@ -364,8 +364,10 @@ clock drives all three clock ports.
 7. Floorplan
 ============
 
-The outline is set by 52 % starting utilization at an aspect of 1.4:1, long
-side east-west. The SRAMs lie in one row near the south edge, with the hub of
+The outline was set at RTL freeze by 52 % starting utilization at an aspect
+of 1.4:1, long side east-west, and is kept for later netlists: a core of
+583 rows of 4,081 sites (220.37 x 157.41 um) in a die of 222.53 x 159.57 um
+(35,509.8 um2 against the 35,510 um2 limit). The SRAMs lie in one row near the south edge, with the hub of
 the record path north of them and the exporter south of them.
 
 .. table:: Regions
@@ -382,8 +384,8 @@ the record path north of them and the exporter south of them.
    south strip, 12 um     exporter read capture, CRC, export skid buffer, scan ports
    ====================== ================================================================
 
-The macro row is 4 x (2 x 16.72 + 14) + 10 = 199.8 um wide. The core width at
-52 % must stay above it (R8), which is checked at every floorplan run. The
+The macro row is 4 x (2 x 16.72 + 14) + 10 = 199.8 um wide. The core width must
+stay above it (R8), which is checked at every floorplan run. The
 pass-through bus runs on M6 over the SRAMs. A BUFx2 driving a port net within
 the 90 ps limit carries about 11 fF, roughly 60 um of M6, so its input buffers
 sit in channel 0 and its output buffers in channel 3 (R14).

@@ -92,10 +92,7 @@ proc distribution_feed { name input from to span } {
 # The upper tree of a clock: the nets from its port buffer down to the top
 # sinks, the tree buffers on them, and the sinks as {iterm x y}. Sinks that
 # the tree builder hung elsewhere (registers on an upper net) count as top
-# sinks too. The long-wire repeaters of the tree builder (wire*) are tree
-# buffers as well. In run r23 seven of them stood between the fabric_clk port
-# buffer and the tree's root, the first was taken for the only top sink, and
-# a BUFx3 was left driving 165 um of trunk (114 ps at SS).
+# sinks too.
 proc upper_tree { clock top_sinks } {
   set block [ord::get_db_block]
   set tops [dict create]
@@ -112,7 +109,7 @@ proc upper_tree { clock top_sinks } {
     foreach iterm [$net getITerms] {
       if { ![$iterm isInputSignal] } { continue }
       set inst [$iterm getInst]
-      if { ![dict exists $tops [$inst getName]] && [regexp {^(clkbuf|wire)} [$inst getName]] } {
+      if { ![dict exists $tops [$inst getName]] && [string match clkbuf* [$inst getName]] } {
         lappend buffers $inst
         lappend nets [[$inst findITerm Y] getNet]
       } else {

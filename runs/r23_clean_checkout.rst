@@ -168,9 +168,9 @@ drop figure is an estimate.
   13 and 14, pass-through registers, 402 ps late against the 300 ps from
   which the scan inputs are timed. The repair sessions do not time
   ``scan_in`` to ``fabric_clk``, so these hold misses were not repaired.
-- Fix of the trunk, judged at the clock tree stage on r23's placement. The
-  walk now also takes ``wire*`` buffers as tree buffers. In a scratch
-  session (2 threads):
+- Trial fix of the trunk, on r23's placement in a scratch folder: the walk
+  also takes ``wire*`` buffers as tree buffers. At the clock tree stage (2
+  threads):
 
   ::
 
@@ -182,7 +182,20 @@ drop figure is an estimate.
   synchronizer is clocked at 323 ps (r23: 418 ps) and the earliest
   pass-through gate at 157 ps (r23: 254 ps). At the end of the stage setup
   is -2.2 / +6.4 ps at SS and hold -1.5 ps at FF on 39 endpoints (r23: -2.3
-  / +8.2 ps and 40 endpoints). The fix has not been through a route.
+  / +8.2 ps and 40 endpoints). The global route stage on that database
+  (2 threads, then 4) stopped both times at the first move of its setup
+  repair:
+
+  ::
+
+     [CRITICAL ODB-0445] No undo_updateField support for type dbTechNonDefaultRule
+
+  The same stage at 4 threads on r23's own clock tree database went past
+  that point into the hold repair. The database carries the tree
+  builder's 70 non-default rules (``CTS_NDR_*``) on 138 clock nets against
+  146 in r23's. Why the repair touches a rule was not found, so the change
+  was taken out of the flow again (commit fc8c1eb, reverted by f2ef8ce),
+  and the trunk remains open.
 - Port skew of ``core_clk``. Six input-stage registers are clocked more
   than 45.45 ps before the mean of the 256 port registers at SS (r22:
   29.7 ps worst). A session with placement estimates on the clock tree
@@ -194,8 +207,7 @@ drop figure is an estimate.
 4. Not run or not checked
 =========================
 
-- No run from a clean checkout of the fixed floorplan and distribution:
-  the outline, the shift hold, the slew and the port skew are open in
-  ``signoff/pending``.
+- No run from a clean checkout of the fixed floorplan: the outline, the
+  shift hold, the slew and the port skew are open in ``signoff/pending``.
 - ``signoff run --release`` was not run on r23, and the release views
   remain those of r19.

@@ -158,7 +158,8 @@ the ``fabric_clk`` trunk, which the designed distribution did not replace,
 left 2 clock pins over 90 ps, 5 shift-mode hold misses from ``scan_in``
 (-9.1 ps at SS) and the pass-through registers about 60 ps later than in
 r22. ``core_clk`` port skew was 50.5 ps against 45.45. The floorplan now
-keeps the outline fixed at RTL freeze and the distribution replaces those
-buffers, judged at the floorplan and clock tree stages only. r23 is the
+keeps the outline fixed at RTL freeze, judged at the floorplan stage only.
+A distribution that replaces those buffers stopped the global route's
+setup repair on ODB-0445 in a trial and is not in the flow. r23 is the
 decisive run of the current RTL. r22, of the RTL before the mend, is the
 last run that passed, and r19 the last clean-checkout run that passed.

@@ -35,12 +35,14 @@ cause, it gave **SIGNOFF OPEN** (24 passed; open: slack, clocks,
 electrical, goals).
 
 The floorplan now keeps the outline fixed at RTL freeze (commit 3d15ba7),
-and the clock distribution replaces the tree builder's long-wire buffers
-on the `fabric_clk` trunk, which caused the slew, the late tree and the
-shift hold misses (commit fc8c1eb). Each fix was judged at its own stage
-on r23's databases and has not been through a whole run. The port skew
-has not been analysed. `signoff/pending` lists every miss with its figure
-and cause.
+judged at the floorplan stage on r23's netlist and not yet through a whole
+run. The slew and shift hold misses come from the tree builder's long-wire
+buffers on the `fabric_clk` trunk, which the designed distribution left in
+place. A distribution that replaces them gave a sound trunk at the clock
+tree stage, but the global route's setup repair then stopped on an
+OpenROAD error (ODB-0445), so it is not in the flow. The port skew has not
+been analysed. `signoff/pending` lists every miss with its figure and
+cause.
 
 The own checks of r23 pass except three. Clock slew and transition fail
 on the same three `fabric_clk` trunk pins over 60 ps (114.1 ps at SS).
@@ -93,10 +95,10 @@ The table gives each target with its figure from the sign-off of r23
 | equivalence, RTL match, structure, crossings, LVS, grid, macros | pass | pass | r23 |
 | hand-off views | build and agree | abstract matches the database; timing models within 5 ps of flat timing at 58 port checks per corner | r23 |
 
-Open: the four misses of r23 and its failing own checks, whose fixes
-have not been through a whole run (one takes about 3 h 40 min on 14
-threads, as r23 did), and the `core_clk` port skew, whose cause is not
-known; hold buffers beyond need, because the repair sessions load both
+Open: the four misses of r23 and its failing own checks, with the
+fixed outline not yet through a whole run (one takes about 3 h 40 min on
+14 threads, as r23 did), the `fabric_clk` trunk without a working fix, and
+the `core_clk` port skew, whose cause is not known; hold buffers beyond need, because the repair sessions load both
 corners and see more skew than the sign-off; the placement buffers that
 the timing-driven placement keeps. The picture shows the final tile of
 r23; `runs/r23_signoff_excerpt.txt` holds the sign-off's items and the

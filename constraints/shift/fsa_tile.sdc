@@ -82,12 +82,12 @@ set_output_delay {*}$fabric_clock -min    0 [get_ports -filter "direction == out
 # The register port's crossings are the same wires as in functional use, where
 # reg_clk and core_clk are asynchronous. In shift the tester clocks both trees
 # from one source, and the reg_clk tree reaches its flops about 200 ps before
-# the core_clk tree, so a hold check across them would ask for delay that the
-# crossing does not need: each destination is either a synchronizer's first
-# stage or a register that is loaded only after the synchronized request or
-# acknowledge, and with scan enable high no flop samples its D pin at all. So
-# each crossing keeps the functional mode's exceptions, bounded to one shift
-# period with no hold check.
+# the core_clk tree. Every path across a crossing ends on a D pin, and with
+# scan enable high no flop samples its D pin, so no shift cycle depends on a
+# hold check across them. Each crossing keeps the functional mode's
+# exceptions, bounded to one shift period with no hold check. In capture
+# cycles these paths do race; the test program's rule for them is in the
+# integration notes, section 7.
 
 # The request level crosses into core_clk through a two-flop synchronizer.
 set_max_delay  10000 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_pins u_regs.u_request_sync.first_stage*/D]

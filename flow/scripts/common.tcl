@@ -66,14 +66,45 @@ proc read_scan_constraints {} {
 
 # The functional SDC holds scan_en and the scan inputs low, which hides the
 # shift paths from hold repair and the chain nets from slew repair. Repair
-# sessions lift the case and time the scan inputs from the registers' mean
-# clock arrival, as the shift SDC does. scan_en is held in both modes at
-# sign-off and reaches every domain, so its paths stay untimed.
+# sessions lift the case and time the scan inputs from core_clk's mean
+# register arrival, as the shift SDC does. In shift the tester clocks all
+# three ports in phase, so a chain whose first flop is a fabric_clk or
+# reg_clk register is held from the same edge: with the functional periods
+# (909, 1000 and 5000 ps) the timer finds no common period and compares the
+# first edges, which gives that same relation for hold (STA-1010 is then
+# reported). Setup across those periods has no meaning and is cut; shift
+# setup has microseconds of slack at sign-off. scan_en is held in both
+# modes at sign-off and reaches every domain, so its paths stay untimed.
 proc time_shift_paths {} {
   unset_case_analysis [get_ports {scan_en scan_in*}]
   set_input_delay {*}[at_mean_arrival core_clk] 0 [get_ports {scan_en scan_in*}]
   set_false_path -from [get_ports scan_en]
-  set_false_path -from [get_ports scan_in*] -to [get_clocks {fabric_clk reg_clk}]
+  set_false_path -setup -from [get_ports scan_in*] -to [get_clocks {fabric_clk reg_clk}]
+}
+
+# Timing repair after the clock tree leaves the tree as it is. A port delay
+# counts from a reference register's clock pin (at_mean_arrival), so the
+# timer starts those paths at the clock port and runs them down the tree to
+# that register, and the repair takes the tree's buffers on the way for data
+# cells. On run r23 the global route's setup repair swapped the eight
+# core_clk buffers from the port down to the reference register's branch to
+# SLVT and buffered off their side branches, so the registers under that
+# branch were clocked 50 ps before the mean at sign-off, past the port skew
+# limit. Every driver of a clock net, and the net, is marked don't-touch for
+# the repair and released after it.
+proc hold_clock_tree { hold } {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if { [$net getSigType] ne "CLOCK" } { continue }
+    $net setDoNotTouch $hold
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        [$iterm getInst] setDoNotTouch $hold
+        incr count
+      }
+    }
+  }
+  puts "clock tree: [expr {$hold ? "held" : "released"}] ($count drivers)"
 }
 
 # Every setup endpoint must have a constrained path. check_setup also lists

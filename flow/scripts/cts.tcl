@@ -190,14 +190,19 @@ detailed_placement
 # Clock trees
 # ----------------------------------------------------------------------------
 # Gates and group buffers are sinks of one tree, so no latency balancing
-# between separate trees is wanted.
+# between separate trees is wanted. The tree builder's long-wire repair is
+# not asked for: its repeaters are small buffers named wire*, which the
+# designed distribution below does not take for tree buffers, so a chain of
+# them on a clock's upper tree stays in place, with one top sink at its end.
+# The distribution draws every upper net itself, with repeaters at most
+# 50 um apart, and the clock net splits cut the nets below it by their
+# estimated slew.
 clock_tree_synthesis \
   -buf_list   {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
   -root_buf   BUFx12f_ASAP7_75t_L \
   -sink_clustering_enable \
   -no_insertion_delay \
-  -dont_use_dummy_load \
-  -repair_clock_nets
+  -dont_use_dummy_load
 
 # ----------------------------------------------------------------------------
 # Port buffers
@@ -449,12 +454,14 @@ report_clock_skew
 utl::teeFileEnd
 
 repair_design -slew_margin 10 -cap_margin 10
+hold_clock_tree 1
 repair_timing -setup -verbose
 # Hold repair visits every failing endpoint once a pass, worst first, and
 # checks its limits only between passes. On this tile the first pass covers
 # about 6,000 endpoints and the later ones gain little, so the limit ends it
 # after the first pass, and the rest is left to the rounds below.
 repair_timing -hold -hold_margin 10 -max_iterations 3000 -verbose
+hold_clock_tree 0
 
 # Hold leftovers
 # Each register input that still misses hold after that pass gets a BUFx2 in

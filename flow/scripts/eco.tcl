@@ -280,8 +280,10 @@ if { $round == 1 } {
   report_check_types -max_slew -max_capacitance -violators > $reports_dir/5_3_eco_repaired_electrical.rpt
   split_slow_nets 85.5
   report_check_types -max_slew -max_capacitance -violators > $reports_dir/5_3_eco_split_electrical.rpt
+  hold_clock_tree 1
   repair_timing -setup -setup_margin 5 -skip_buffering -skip_gate_cloning -skip_buffer_removal
   repair_timing -hold -hold_margin 5
+  hold_clock_tree 0
 } else {
   chain_slow_nets 85 50
   size_slow_drivers 85 77

@@ -44,8 +44,10 @@ report_clock_slack $reports_dir/5_1_grt_before_repair.rpt
 # resistance-aware, and on r08 it took hold from +5.9 to -46.6 ps, so the
 # whole tile is routed again instead.
 repair_design -slew_margin 10 -cap_margin 10
+hold_clock_tree 1
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 10
+hold_clock_tree 0
 detailed_placement
 global_connect
 global_route -resistance_aware -congestion_iterations 30 \

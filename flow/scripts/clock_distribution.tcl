@@ -133,15 +133,17 @@ proc rebuild_distribution { clock top_sinks tap_sinks span } {
   set port_buffer [$block findInst clock_port_buffer_$clock]
   set root [[$port_buffer findITerm Y] getNet]
   lassign [upper_tree $clock $top_sinks] nets buffers sinks
-  # A buffer that is neither a tree builder's buffer nor a top sink would
-  # stay on the upper tree, and the distribution would stop at it.
+  # A buffer that is neither a tree builder's buffer nor a top sink (or a
+  # split's copy of one) would stay on the upper tree, and the distribution
+  # would stop at it.
   set tops [dict create]
   foreach inst $top_sinks {
     dict set tops [$inst getName] 1
   }
   foreach member $sinks {
     set inst [[lindex $member 0] getInst]
-    if { ![dict exists $tops [$inst getName]] && [regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]] } {
+    regsub {(_split_[0-9]+)+$} [$inst getName] {} original
+    if { ![dict exists $tops $original] && [regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]] } {
       error "clock distribution: $clock: [$inst getName] ([[$inst getMaster] getName]) on the upper tree is no tree builder's buffer"
     }
   }

@@ -315,6 +315,20 @@ branch to about 60 um or less; the repeaters of the feed stand 50 um
 apart. Below the taps the 50 ps target of the splits leaves 10 ps for the
 nets that the estimate under-reads (up to 20 ps on a few lower nets of
 r16). Each clock port drives its tree through a BUFx12f beside its pin.
+The tree builder's own long-wire repair is not used: its repeaters would
+stand on the upper tree, where the distribution does not replace them, and
+the stage stops if any buffer but the tree builder's stands there.
+
+The timing repairs after the tree (at the clock tree stage, the global
+route and the ECO stage) leave every clock net and its driver as they are.
+A port budget counts from a reference register's clock pin, so the timer
+runs those paths down the tree from the clock port, and a repair free to
+change the tree speeds up the branch to that register, which then reaches
+its registers early against the mean arrival (run r23). The repair
+sessions time the scan inputs as the shift mode does, from the mean
+``core_clk`` arrival, and hold the chains that start in ``fabric_clk`` and
+``reg_clk`` from the same edge; only their setup, which has no meaning
+across the functional periods, is cut.
 
 Clock nets that serve several bank channels cannot cross the macro row on
 M6, which the pass-through bus fills, and pass through the hub instead. The

@@ -51,31 +51,29 @@ the verification plan.
                  eight cycles                         holds a write to the same SRAM         ``fsa_bank_pipe``, checked in      pipe with one more register stage
                                                                                              every bench run from eight cycles
                                                                                              after a reset
-   R12  minor    the 25 fF SRAM clock pin on a leaf   each SRAM clock pin on its own x8 leaf own clock slew check               passes in r22: 0 of 12,305 tree pins over 60 ps
-                 net breaks the 60 ps clock slew      buffer                                 (``check-clock-slew``) on the      (worst 52.4 ps at SS, 40.6 ps at FF); sign-off's
+   R12  minor    the 25 fF SRAM clock pin on a leaf   each SRAM clock pin on its own x8 leaf own clock slew check               passes in r24: 0 of 12,349 tree pins over 60 ps
+                 net breaks the 60 ps clock slew      buffer                                 (``check-clock-slew``) on the      (worst 53.6 ps at SS, 44.8 ps at FF); sign-off's
                                                                                              routed tile; sign-off's clock slew clock check passes (register clock pins at TT
-                                                                                             at TT                              26.2 ps). r16 failed with 49 pins, on the tree
-                                                                                                                                builder's upper ``core_clk`` nets.
+                                                                                             at TT                              24.0 ps). r23 failed with 3 pins on the
+                                                                                                                                ``fabric_clk`` trunk, r16 with 49 pins.
    R13  minor    the hub is too full before the tree  hub 56 um, south strip 12 um           congestion estimate at placement;  no overflow in the estimate from r05 on, and 0
                  and repair                                                                  detailed route                     routing violations in r16. The fill of the hub
                                                                                                                                 and of the south strip alone was not measured.
-   R14  minor    a 97 um port net on a BUFx2 breaks   bus buffers within about 60 um of      sign-off's transition check at SS, passes in r19 at SS, TT and FF (worst 87.5 ps at
-                 90 ps                                their pins                             TT and FF; own transition check    ``pt_out_ecc[13]``, SS), after the second ECO round
-                                                                                                                                sized 24 slow port drivers from BUFx3 to BUFx6f.
-                                                                                                                                r21 failed at SS on 2 output ports
+   R14  minor    a 97 um port net on a BUFx2 breaks   bus buffers within about 60 um of      sign-off's transition check at SS, passes in r24 at SS, TT and FF (worst 87.9 ps at
+                 90 ps                                their pins                             TT and FF; own transition check    SS), and in r19, r22 and r23. r18 failed at SS on
+                                                                                                                                7 pins and r21 on 2 output ports
                                                                                                                                 (``pt_out_data[230]`` 100.9 ps, ``pt_out_ecc[16]``
-                                                                                                                                90.35 ps) that the round did not size; r22 passes
-                                                                                                                                at SS, TT and FF (worst 89.4 ps at SS) with both
-                                                                                                                                sized; r18 failed at SS on 7 pins.
+                                                                                                                                90.35 ps), before the second ECO round sized
+                                                                                                                                slow port drivers from 77 ps.
    ==== ======== ==================================== ====================================== ================================== ==================================================
 
-R12 is closed since r18 by the designed clock distribution of the
-clock-tree stage (run r17). The fill that R13 names was not measured. R14,
-open again in r18 on output ports of the pass-through ECC bus, was closed in
-r19 by the second ECO round's sizing of slow port drivers and is open again
-in r21 on two output ports that the round did not size. With the round's
-table extended (BUFx5 to BUFx12f) and output port drivers sized from 77 ps,
-r22 passes again; r22 is not a clean-checkout run.
+R12 is closed by the designed clock distribution of the clock-tree stage
+(run r17); in r23 three pins on a ``fabric_clk`` trunk that the
+distribution had not replaced failed, and r24, a clean-checkout run,
+passes. The fill that R13 names was not measured. R14 is closed by the
+second ECO round's sizing of slow port drivers, with the round's table
+extended to BUFx5 to BUFx12f and output port drivers sized from 77 ps;
+r22, r23 and r24 pass.
 
 2. Second review
 ================

@@ -46,6 +46,7 @@ and the router's violations in the DRC column.
    r21   1072aab   clean clone, sign-off +1.8       0           +9.1    0           0     10,281
    r22   dad9732   from grt, sign-off    +16.2      0           +9.1    0           0     10,294
    r23   1b4338a   clean clone, sign-off +10.4      0           -9.1    0           0     10,343
+   r24   b4f40f0   clean clone, sign-off -2.5       -2.5        +8.3    0           0     10,357
    ===== ========= ===================== ========== =========== ======= =========== ===== ============
 
 r11 ran the ECO stage on the tile of r10a. Its result is worse in setup and
@@ -163,3 +164,18 @@ A distribution that replaces those buffers stopped the global route's
 setup repair on ODB-0445 in a trial and is not in the flow. r23 is the
 decisive run of the current RTL. r22, of the RTL before the mend, is the
 last run that passed, and r19 the last clean-checkout run that passed.
+
+r24 ran the whole ``make signoff`` of commit b4f40f0, the same RTL as
+r23, from a fresh clone with an empty build folder
+(``r24_clean_checkout.rst``), in 4 h 40 min. Its floorplan builds the
+outline fixed at RTL freeze, its clock tree stage does without the tree
+builder's long-wire repair, its timing repairs after the tree hold every
+clock net and its driver, and its repair sessions keep the hold check from
+the scan inputs into every clock domain. Every miss of r23 is met: die
+area 35,509.8 um2, hold in both modes (worst +8.3 ps at FF), ``core_clk``
+port skew 24.1 ps, no pin over 90 ps and no clock tree pin over 60 ps.
+**SIGNOFF FAIL** on one new item, setup at SS by -2.5 ps on
+``pt_in_valid`` to a copy of the pass-through data gate, and **SIGNOFF OPEN**
+with that item pending. r24 is the decisive run of the current RTL. r22,
+of the RTL before the mend, is the last run that passed, and r19 the last
+clean-checkout run that passed.

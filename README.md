@@ -8,52 +8,42 @@ stage of the host data bus crosses the tile. It is one flat level on ASAP7,
 built for 1.1 GHz under the long-life set-up (6 % aging derate on 5 % OCV at
 the slow corner), with eight 256x128 SRAMs.
 
-![routed tile](runs/images/r23_final.png)
+![routed tile](runs/images/r24_final.png)
 
 ## Status
 
 The tile is **not signed off**. The RTL was mended after release 1.0
 (commit 1b4338a: a double `ECC_INJECT` with equal bit numbers now leaves
-the word clean), and the one run of the current RTL, r23
-(`runs/r23_clean_checkout.rst`), gave **SIGNOFF FAIL**. It was `make
-signoff THREADS=14 SIGNOFF_FLAGS=--record` of 1b4338a from a fresh clone
-with an empty build folder, in 3 h 36 min. 24 checks passed, and four
-did not:
+the word clean). The latest run of the current RTL, r24
+(`runs/r24_clean_checkout.rst`), was `make signoff THREADS=14
+SIGNOFF_FLAGS=--record` of b4f40f0 from a fresh clone with an empty build
+folder, in 4 h 40 min. Its sign-off gave **SIGNOFF FAIL** with the pending
+list of r23, whose rows then had nothing left failing, and on one new item:
+setup at SS, -2.5 ps on 1 of 18,574 endpoints (`pt_in_valid` to a copy of
+the pass-through data gate's enable; TT +138.8 ps, FF +198.7 ps). With the
+pending list of commit e3ac879, which lists that miss with its figure and
+cause and keeps clock layers, the sign-off command run again on the same
+build gave **SIGNOFF OPEN** (27 passed; open: slack).
 
-- die area, 35,630 um2 against at most 35,510, because the floorplan
-  derived the outline from the new netlist's area;
-- hold in the shift mode, -9.1 ps at SS on 3 endpoints and -3.8 ps at FF
-  on 2, from `scan_in` onto pass-through registers on a late `fabric_clk`
-  tree;
-- `core_clk` port skew, 50.5 ps against at most 45.45 ps at SS;
-- slew, open on its pending row: 2 clock buffer inputs on the
-  `fabric_clk` trunk at 114.1 and 110.8 ps at SS.
+r24 meets every target that r23 missed: die area 35,509.8 um2 (the
+outline fixed at RTL freeze), hold in both modes at SS, TT and FF (worst
++8.3 ps at FF), `core_clk` port skew 24.1 ps against at most 45.45 ps, no
+pin over 90 ps at any corner, and the own clock slew and transition checks
+(0 of 12,349 clock tree pins over 60 ps, worst 53.6 ps at SS). The clock
+tree stage no longer uses the tree builder's long-wire repair, the timing
+repairs after the tree leave every clock net and its driver as they are,
+and the repair sessions hold the scan inputs to chain heads in every clock
+domain. The setup miss is open: the flow's own last report had it at
+-6.8 ps, and no ECO for it has been written.
 
-When the sign-off command was run again on the same build with the
-pending list of commit adc59b2, which lists every miss with its figure and
-cause, it gave **SIGNOFF OPEN** (24 passed; open: slack, clocks,
-electrical, goals).
-
-The floorplan now keeps the outline fixed at RTL freeze (commit 3d15ba7),
-judged at the floorplan stage on r23's netlist and not yet through a whole
-run. The slew and shift hold misses come from the tree builder's long-wire
-buffers on the `fabric_clk` trunk, which the designed distribution left in
-place. A distribution that replaces them gave a sound trunk at the clock
-tree stage, but the global route's setup repair then stopped on an
-OpenROAD error (ODB-0445), so it is not in the flow. The port skew has not
-been analysed. `signoff/pending` lists every miss with its figure and
-cause.
-
-The own checks of r23 pass except three. Clock slew and transition fail
-on the same three `fabric_clk` trunk pins over 60 ps (114.1 ps at SS).
-Clock layers fails on 51 of 681 clock nets above the leaves, which have
-wire below M6 away from their pins where the requirement puts them on M6
-and M7 only. Four approaches have not closed it (the clock layer range of
-the global route, the designed upper distribution, M6 and M7 guide twins,
-and tree cells clear of the supply straps). What is left is nets whose
-pins lie a few microns apart, with no wire on M6 or M7 at all, and short
-pieces on M2 to M5 where the router changes track or leaves a pin; the
-count moves with the route alone (r21: 68, r22: 52, r23: 51).
+The own checks of r24 pass except clock layers: 42 of 701 clock nets above
+the leaves have wire below M6 away from their pins, where the requirement
+puts them on M6 and M7 only (r23: 51 of 681). Four approaches have not
+closed it (the clock layer range of the global route, the designed upper
+distribution, M6 and M7 guide twins, and tree cells clear of the supply
+straps). What is left is nets whose pins lie a few microns apart, with no
+wire on M6 or M7 at all, and short pieces on M2 to M5 where the router
+changes track or leaves a pin; the count moves with the route alone.
 
 The last run that passed is r22 (`runs/r22_repair_order_and_route_stop.rst`),
 of the RTL before the mend and from r21's databases up to the global
@@ -64,45 +54,45 @@ Every SRAM delay, power and drop figure rests on the kit's typical-only
 view with a 10 % derate, so all slack, power and drop figures are
 estimates.
 
-The table gives each target with its figure from the sign-off of r23
+The table gives each target with its figure from the sign-off of r24
 (final tile) unless another run is named.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup at SS, func (OCV, aging, uncertainty) | met | +10.4 ps (`pt_in_valid` to the pass-through data gate); TT +146.6 ps, FF +199.0 ps | r23 |
-| hold, func | met | +21.2 ps SS, +17.9 ps TT, +7.8 ps FF | r23 |
-| hold, shift | met | **missed**: -9.1 ps SS (3 endpoints), +4.4 ps TT, -3.8 ps FF (2 endpoints) | r23 |
-| setup, shift | met | +4,155.4 ps SS | r23 |
-| transition, data | 90 ps | 0 of 239,054 pins over at SS and FF (own check) | r23 |
-| transition, clock buffer inputs | 90 ps | **missed**: 2 over at SS (`wire39312/A` 114.1 ps, `wire39312_split_97/A` 110.8 ps), 1 at TT, 0 at FF | r23 |
-| transition, register clock pins | 60 ps | 0 over at TT, worst 22.5 ps | r23 |
-| clock tree pins (own check) | 60 ps | **missed**: 3 of 12,355 over at SS, 2 at FF; worst 114.1 ps SS | r23 |
-| skew at port registers | 45.45 ps `core_clk`, 50 ps `fabric_clk` | **missed**: `core_clk` 50.5 ps at SS (6 of 256 registers), 31.2 ps TT; `fabric_clk` 21.3 ps SS | r23 |
-| detailed-route violations | 0 | 0 after the second ECO round's route, which gives the final tile; DRC deck passes (the detailed-route stage and the first round's route stop after two router iterations, since the second round redraws the tile) | r23 |
-| signal routing layers | M1 to M7, M8 and M9 supply | routing check passes: no signal net above M7 | r23 |
-| clock nets above the leaves on M6 and M7 | only | **missed**: 51 of 681 nets have wire below M6 away from pins (own check) | r23 |
-| static IR drop | 3 % per rail | VDD 1.46 %, VSS 1.73 % | r23 |
-| power at the workload (estimate, SRAM at typical) | . | 70.6 mW | r23 |
-| SLVT share of cells | at most 28 % | 2.36 % (1,902 of 80,541) | r23 |
-| outline | rectangle 1.4:1, long side east-west | die 222.91 x 159.84 um, core 220.75 x 157.68 um, 1.400:1 | r23 |
-| die area | at most 35,510 um2 | **missed**: 35,630 um2; the fixed outline of 3d15ba7 is 35,509.8 um2 | r23 |
-| starting utilization | 52 % | 52.0 % on r23's derived core; 52.2 % in the fixed outline on r23's netlist (floorplan stage alone) | r23 |
-| scan chains | 16, balanced within one flop | 16 of 543 or 544 flops; shift simulation passes through all 16 on the final netlist | r23 |
-| sustained update rate | 1,000 per 1,000 cycles | 1,000 (bench `test=workload`) | r23 |
-| placed instances | about 48,000, corrected to the measured size | 80,541 standard cells after routing; 52,650 instances in synthesis (specification, section 10, from r22) | r23 |
-| bench, coverage, mutants | pass; 90 %; 85 % and 70 % | 17 of 17 items; 99.1 % lines, 97.3 % branches; 29 of 30 mutants caught, both mutant items pass | r23 |
-| gate simulation | pass | 24 of 24 from four starts each | r23 |
-| equivalence, RTL match, structure, crossings, LVS, grid, macros | pass | pass | r23 |
-| hand-off views | build and agree | abstract matches the database; timing models within 5 ps of flat timing at 58 port checks per corner | r23 |
+| setup at SS, func (OCV, aging, uncertainty) | met | **missed**: -2.5 ps, 1 of 18,574 endpoints (`pt_in_valid` to the pass-through data gate copy `u_cell_clone_2_split_49`); TT +138.8 ps, FF +198.7 ps | r24 |
+| hold, func | met | +22.0 ps SS, +16.9 ps TT, +8.3 ps FF | r24 |
+| hold, shift | met | +22.0 ps SS, +16.9 ps TT, +8.3 ps FF | r24 |
+| setup, shift | met | +4,250.0 ps SS | r24 |
+| transition, data | 90 ps | 0 of 239,824 pins over at SS and FF (own check); worst 87.9 ps at SS (sign-off) | r24 |
+| transition, clock buffer inputs | 90 ps | 0 over at SS, TT and FF | r24 |
+| transition, register clock pins | 60 ps | 0 over at TT, worst 24.0 ps | r24 |
+| clock tree pins (own check) | 60 ps | 0 of 12,349 over; worst 53.6 ps SS, 44.8 ps FF | r24 |
+| skew at port registers | 45.45 ps `core_clk`, 50 ps `fabric_clk` | `core_clk` 24.1 ps SS, 15.4 ps TT, 12.2 ps FF; `fabric_clk` 15.9 ps SS | r24 |
+| detailed-route violations | 0 | 0 after the second ECO round's route, which gives the final tile; DRC deck passes (the detailed-route stage and the first round's route stop after two router iterations, since the second round redraws the tile) | r24 |
+| signal routing layers | M1 to M7, M8 and M9 supply | routing check passes: no signal net above M7 | r24 |
+| clock nets above the leaves on M6 and M7 | only | **missed**: 42 of 701 nets have wire below M6 away from pins (own check) | r24 |
+| static IR drop | 3 % per rail | VDD 1.42 %, VSS 1.74 % | r24 |
+| power at the workload (estimate, SRAM at typical) | . | 70.6 mW | r24 |
+| SLVT share of cells | at most 28 % | 2.12 % (1,716 of 80,927) | r24 |
+| outline | rectangle 1.4:1, long side east-west | die 222.53 x 159.57 um, core 220.37 x 157.41 um, 1.400:1 | r24 |
+| die area | at most 35,510 um2 | 35,509.8 um2 | r24 |
+| starting utilization | 52 % | 52.2 % in the outline fixed at RTL freeze | r24 |
+| scan chains | 16, balanced within one flop | 16 of 543 or 544 flops; shift simulation passes through all 16 on the final netlist | r24 |
+| sustained update rate | 1,000 per 1,000 cycles | 1,000 (bench `test=workload`) | r24 |
+| placed instances | about 48,000, corrected to the measured size | 80,927 standard cells after routing; 52,650 instances in synthesis (specification, section 10, from r22) | r24 |
+| bench, coverage, mutants | pass; 90 %; 85 % and 70 % | 17 of 17 items; 99.1 % lines, 97.3 % branches; 29 of 30 mutants caught, both mutant items pass | r24 |
+| gate simulation | pass | 24 of 24 from four starts each | r24 |
+| equivalence, RTL match, structure, crossings, LVS, grid, macros | pass | pass | r24 |
+| hand-off views | build and agree | abstract matches the database; timing models within 5 ps of flat timing at 58 port checks per corner | r24 |
 
-Open: the four misses of r23 and its failing own checks, with the
-fixed outline not yet through a whole run (one takes about 3 h 40 min on
-14 threads, as r23 did), the `fabric_clk` trunk without a working fix, and
-the `core_clk` port skew, whose cause is not known; hold buffers beyond need, because the repair sessions load both
+Open: the setup miss of r24 at SS (-2.5 ps), which needs a scripted ECO
+on the routed database or a change to the `pt_in_valid` fan-out; clock
+layers; hold buffers beyond need, because the repair sessions load both
 corners and see more skew than the sign-off; the placement buffers that
-the timing-driven placement keeps. The picture shows the final tile of
-r23; `runs/r23_signoff_excerpt.txt` holds the sign-off's items and the
-own checks' summaries.
+the timing-driven placement keeps. A whole run takes about 3 h 40 min to
+4 h 40 min on 14 threads. The picture shows the final tile of r24;
+`runs/r24_signoff_excerpt.txt` holds the sign-off's items and the own
+checks' summaries.
 
 ## Release 1.0
 
@@ -127,7 +117,8 @@ under `build/fsa_tile/handoff/`:
 The views' own checks (timing models against flat timing at 58 port checks
 per corner, abstract against the database) pass on r19 and fail on their
 deliberate faults. Commits after b3443c4 change the clock-tree stage and
-the second ECO round (trial r19b), and the repair sessions' reading order; runs r21 to r23 took them through the flow
+the second ECO round (trial r19b), the repair sessions' reading order,
+the fixed outline and the held clock tree; runs r21 to r24 took them through the flow
 (section Status), but the release views are those of r19. The release's
 RTL inverts one bit of the code word on a double `ECC_INJECT` with equal
 bit numbers, where the interface document asks for no change; 1b4338a
@@ -187,7 +178,7 @@ the placed database, and the floorplan check.
 | `make cell-classes`, `idle-cells`, `hold-paths`, `corner-derates` | reports on a finished build: instances and area by origin and stage, cells without function in the final tile, hold buffers by the path that they repair, and setup at SS by path class with the repair sessions' corners and reading order against the sign-off's (`REPORT_RESULTS` may name another build's results); `make cell-classes-bad` shows that the accounting stops on an instance of unknown origin |
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan` | floorplan and scan targets on the placed database |
-| `make signoff` | the flow to GDS, `signoff run signoff/fsa_tile.toml`, every own check and the hand-off views with their checks (4 h 40 min on 14 threads with `make signoff THREADS=14` in run r12, before the ECO stage joined the chain; in r14 the stages to GDS took 2 h 52 min on 14 threads on an otherwise quiet machine, ECO stage 52 minutes, and the sign-off 17 minutes; in r16 each ECO round's route took 57 minutes, and the sign-off 21; r18, from a fresh clone, took 5 h 14 min in all, with 62 minutes of detailed route, about 59 for each ECO route and 25 for the sign-off; r22 took 4 h 18 min from the detailed route on, with a detailed-route stage of 37 minutes and ECO routes of 82 and 96; r23, from a fresh clone, took 3 h 36 min in all, with a detailed-route stage of 27 minutes, ECO routes of 30 and 55 and a sign-off of 23; `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`) |
+| `make signoff` | the flow to GDS, `signoff run signoff/fsa_tile.toml`, every own check and the hand-off views with their checks (4 h 40 min on 14 threads with `make signoff THREADS=14` in run r12, before the ECO stage joined the chain; in r14 the stages to GDS took 2 h 52 min on 14 threads on an otherwise quiet machine, ECO stage 52 minutes, and the sign-off 17 minutes; in r16 each ECO round's route took 57 minutes, and the sign-off 21; r18, from a fresh clone, took 5 h 14 min in all, with 62 minutes of detailed route, about 59 for each ECO route and 25 for the sign-off; r22 took 4 h 18 min from the detailed route on, with a detailed-route stage of 37 minutes and ECO routes of 82 and 96; r23, from a fresh clone, took 3 h 36 min in all, with a detailed-route stage of 27 minutes, ECO routes of 30 and 55 and a sign-off of 23; r24, from a fresh clone beside a CI rehearsal, took 4 h 40 min, with a detailed-route stage of 37 minutes, ECO routes of 42 and 73 and a sign-off of 31; `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`) |
 
 `build/` may be a link to a cache folder. Every result is rebuilt by `make`
 from committed files.

@@ -153,6 +153,18 @@ $(RESULTS_DIR)/5_route.odb: $(RESULTS_DIR)/5_4_eco_placed.odb $(ECO_ROUTE_SCRIPT
 	ECO_ROUND=2 $(OPENROAD_ECO) $(FLOW_DIR)/scripts/eco_route.tcl > $(LOGS_DIR)/5_4_eco_route.log 2>&1 \
 		|| { tail -20 $(LOGS_DIR)/5_4_eco_route.log; exit 1; }
 
+# Closing threshold swaps on the routed tile: clock gates whose enable
+# misses setup take a faster threshold view, and the cells of the paths that
+# still miss take SLVT views. Every wire stays, so no route runs and the
+# second round's extraction holds. The final stage reads its database.
+.PHONY: close
+close: $(RESULTS_DIR)/5_5_close.odb
+
+$(RESULTS_DIR)/5_5_close.odb: $(RESULTS_DIR)/5_route.odb $(FLOW_DIR)/scripts/close.tcl \
+		$(FLOW_DIR)/scripts/threshold_swaps.tcl $(FLOW_SCAN_SDC) $(COMMON)
+	$(OPENROAD_CORNERS) $(FLOW_DIR)/scripts/close.tcl > $(LOGS_DIR)/5_5_close.log 2>&1 \
+		|| { tail -20 $(LOGS_DIR)/5_5_close.log; exit 1; }
+
 # ----------------------------------------------------------------------------
 # Bump feed points for the drop analysis
 # ----------------------------------------------------------------------------
@@ -177,7 +189,7 @@ STREAM_GDS   := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220
 .PHONY: final
 final: $(RESULTS_DIR)/6_final.gds
 
-$(RESULTS_DIR)/6_final.odb $(RESULTS_DIR)/6_final.def &: $(RESULTS_DIR)/5_route.odb \
+$(RESULTS_DIR)/6_final.odb $(RESULTS_DIR)/6_final.def &: $(RESULTS_DIR)/5_5_close.odb \
 		$(FLOW_DIR)/scripts/final.tcl $(COMMON)
 	$(OPENROAD) $(FLOW_DIR)/scripts/final.tcl > $(LOGS_DIR)/6_final.log 2>&1 \
 		|| { tail -20 $(LOGS_DIR)/6_final.log; exit 1; }

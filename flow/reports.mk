@@ -60,12 +60,13 @@ idle-cells:
 # ----------------------------------------------------------------------------
 # Hold buffers by path class
 # ----------------------------------------------------------------------------
-# The ECO stage's database on its own extraction, at the fast corner of a
-# session that loads both corners as the repair stages do.
+# The closing stage's database on the second ECO round's extraction, whose
+# wires it keeps, at the fast corner of a session that loads both corners as
+# the repair stages do.
 hold-paths:
 	@mkdir -p $(REPORT_DIR)
 	rm -f $(REPORT_DIR)/hold_paths.rst
-	HOLD_ODB=$(REPORT_RESULTS)/5_route.odb HOLD_SPEF=$(REPORT_RESULTS)/5_route.spef CORNERS='slow fast' \
+	HOLD_ODB=$(REPORT_RESULTS)/5_5_close.odb HOLD_SPEF=$(REPORT_RESULTS)/5_route.spef CORNERS='slow fast' \
 		$(REPORT_OPENROAD) $(FLOW_DIR)/scripts/hold_paths.tcl > $(REPORT_DIR)/hold_paths.log 2>&1 \
 		|| { tail -20 $(REPORT_DIR)/hold_paths.log; exit 1; }
 	cat $(REPORT_DIR)/hold_paths.rst
@@ -73,17 +74,17 @@ hold-paths:
 # ----------------------------------------------------------------------------
 # Setup at the slow corner by corner set and reading order
 # ----------------------------------------------------------------------------
-# The ECO stage's database on its own extraction, read with both corners
-# and with the slow corner alone, each with the constraints first (as the
-# repair sessions read it) and with the parasitics first (as the sign-off
-# reads it).
+# The closing stage's database on the second ECO round's extraction, read
+# with both corners and with the slow corner alone, each with the constraints
+# first (as the repair sessions read it) and with the parasitics first (as
+# the sign-off reads it).
 DERATE_VARIANTS := slow_fast:constraints slow:constraints slow:parasitics slow_fast:parasitics
 corner-derates:
 	@mkdir -p $(REPORT_DIR)
 	for variant in $(DERATE_VARIANTS); do \
 		corners=$${variant%%:*}; order=$${variant#*:}; \
 		rm -f $(REPORT_DIR)/corner_derates_$${corners}_$${order}.rpt; \
-		DERATE_ODB=$(REPORT_RESULTS)/5_route.odb DERATE_SPEF=$(REPORT_RESULTS)/5_route.spef \
+		DERATE_ODB=$(REPORT_RESULTS)/5_5_close.odb DERATE_SPEF=$(REPORT_RESULTS)/5_route.spef \
 			CORNERS="$$(echo $$corners | tr _ ' ')" DERATE_ORDER=$$order \
 			DERATE_REPORT=$(REPORT_DIR)/corner_derates_$${corners}_$${order}.rpt \
 			$(REPORT_OPENROAD) $(FLOW_DIR)/scripts/corner_derates.tcl \

@@ -4,7 +4,7 @@
 
 source [file dirname [info script]]/common.tcl
 
-read_db $results_dir/5_route.odb
+read_db $results_dir/5_5_close.odb
 set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------------

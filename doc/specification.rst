@@ -321,6 +321,8 @@ the stage stops if any buffer but the tree builder's stands there.
 
 The timing repairs after the tree (at the clock tree stage, the global
 route and the ECO stage) leave every clock net and its driver as they are.
+Only the closing stage on the routed tile changes a clock cell, and only
+its threshold view: a clock gate whose enable misses setup (section 10).
 A port budget counts from a reference register's clock pin, so the timer
 runs those paths down the tree from the clock port, and a repair free to
 change the tree speeds up the branch to that register, which then reaches
@@ -622,6 +624,28 @@ constraints, so that they are pessimistic here by the derate instead
 (-5.2 ps against +3.3 ps on this database). In run r22 the flow's last report gave +5.2 ps on
 ``fabric_clk`` at SS and the sign-off +16.2 ps, on the input path from
 ``pt_in_data[159]``.
+
+A path that misses setup after the second ECO round has every cell at SLVT
+already, since that round's swaps give SLVT views to every cell of a path
+within 5 ps. In run r24 two such paths ended at the enables of pass-through
+data gate copies (``u_passthrough.u_data_gate.u_cell_clone_2_split_49`` at
+-6.8 ps in the flow's timing and -2.5 ps at sign-off, ``u_cell_clone_2`` at
+-2.8 and +1.8 ps): from the port ``pt_in_valid`` through 250 ps of SLVT
+buffers, an OR2x6 and their wires, into an RVT ICGx1 whose enable needs
+67.5 ps of setup at SS (42.0 ps at SLVT). The closing stage (``make
+close``, on the second round's database and extraction) gives each clock
+gate whose enable misses setup by less than 5 ps the next faster threshold
+view, RVT to LVT and LVT to SLVT, a step at a time. The faster gate also
+drives its gated clock earlier, by about 9 ps from RVT to LVT at SS, so its
+registers capture earlier, and the stage then gives SLVT views to the cells
+of the paths that this leaves within 5 ps, as the rounds do. A threshold
+view keeps every pin and wire, so the stage runs no route and the
+extraction holds. It undoes its swaps if they leave the worst setup slack
+at SS lower, or the worst hold slack at either corner lower and under zero.
+On r24's routed database it gave both gates LVT views and 16 cells SLVT
+views (``pt_in_data[258]`` to its register had dropped from +5.5 to
+-3.8 ps under the LVT gate): ``fabric_clk`` at SS went from -6.8 to
++5.1 ps and the worst hold slack stayed at 5.2 ps (``core_clk``, FF).
 
 ``make idle-cells`` lists the cells without a function. In r14b these were
 23 clock buffers without a load and 35 that drove only a dummy load, all

@@ -168,8 +168,8 @@ the placed database, and the floorplan check.
 | `make cases` | directed cases in `tests/cases/` from the reference model |
 | `make bench` | testbench runs through `signoff` |
 | `make formal` | saturation proof of the record merge (smtbmc on Z3) |
-| `make synth`, `floorplan`, `pdn`, `scan`, `place`, `cts`, `grt`, `route`, `swap`, `eco`, `eco2`, `final` | flow stages, each saving a database in `build/fsa_tile/results/`; `swap` makes threshold swaps on the routed tile without touching a wire, and `final` fills and streams the GDS |
-| `make eco`, `eco2` | the ECO stage's two rounds, each a repair session and a route session: transition, setup and hold repair on the swapped tile, a detailed route of the whole tile from the guides, stopped after two router iterations since the second round redraws the tile, and threshold swaps on its extraction; then chains of buffers and larger drivers on the nets that this extraction still finds over the transition limit, with another route from the guides, extraction and swaps; in the chain to GDS, and `final` reads the second round's database |
+| `make synth`, `floorplan`, `pdn`, `scan`, `place`, `cts`, `grt`, `route`, `swap`, `eco`, `eco2`, `close`, `final` | flow stages, each saving a database in `build/fsa_tile/results/`; `swap` makes threshold swaps on the routed tile without touching a wire, `close` gives faster threshold views to clock gates whose enable misses setup and to the paths that their earlier clock shortens, again without touching a wire, and `final` fills and streams the GDS |
+| `make eco`, `eco2` | the ECO stage's two rounds, each a repair session and a route session: transition, setup and hold repair on the swapped tile, a detailed route of the whole tile from the guides, stopped after two router iterations since the second round redraws the tile, and threshold swaps on its extraction; then chains of buffers and larger drivers on the nets that this extraction still finds over the transition limit, with another route from the guides, extraction and swaps; in the chain to GDS, and `close` reads the second round's database |
 | `make power-sources` | bump feed points of `signoff/fsa_tile_power.toml` from the power grid |
 | `make handoff`, `handoff-bad` | GDS, abstract, late and early timing models, scan netlists, SPEF, the SDC of each mode with resolved copies for chip tools, and the clock insertion report of the final tile in `build/fsa_tile/handoff/`, the pin table of `doc/integration.rst`, and the checks of the abstract and the models (setup and hold), with their runs on faulty inputs |
 | `make own-checks`, `own-checks-bad` | the project's own checks on the final tile, and their runs on faulty inputs |

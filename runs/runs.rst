@@ -47,6 +47,7 @@ and the router's violations in the DRC column.
    r22   dad9732   from grt, sign-off    +16.2      0           +9.1    0           0     10,294
    r23   1b4338a   clean clone, sign-off +10.4      0           -9.1    0           0     10,343
    r24   b4f40f0   clean clone, sign-off -2.5       -2.5        +8.3    0           0     10,357
+   r24b  f859f03   close stage, sign-off +14.3      0           +8.3    0           0     10,357
    ===== ========= ===================== ========== =========== ======= =========== ===== ============
 
 r11 ran the ECO stage on the tile of r10a. Its result is worse in setup and
@@ -179,3 +180,12 @@ port skew 24.1 ps, no pin over 90 ps and no clock tree pin over 60 ps.
 with that item pending. r24 is the decisive run of the current RTL. r22,
 of the RTL before the mend, is the last run that passed, and r19 the last
 clean-checkout run that passed.
+
+r24b ran the closing stage of commit 0f2bf9d, the final stage and the
+sign-off command on r24's databases up to the second ECO round
+(``r24b_closing_stage.rst``). The stage gave the two pass-through data gate
+copies whose enables missed setup LVT views in place of RVT, and 16 cells
+of the paths that their earlier gated clock shortened SLVT views, with no
+wire touched. **SIGNOFF PASS** with 29 checks: setup +14.3 ps at SS, hold
++8.3 ps at FF, ``fabric_clk`` port skew 24.6 ps. Every own check passes
+except clock layers (42 of 701 nets). It is not a clean-checkout run.

@@ -14,29 +14,30 @@ the slow corner), with eight 256x128 SRAMs.
 
 The tile is **not signed off**. The RTL was mended after release 1.0
 (commit 1b4338a: a double `ECC_INJECT` with equal bit numbers now leaves
-the word clean). The latest run of the current RTL, r24
+the word clean). The last clean-checkout run of the current RTL, r24
 (`runs/r24_clean_checkout.rst`), was `make signoff THREADS=14
 SIGNOFF_FLAGS=--record` of b4f40f0 from a fresh clone with an empty build
-folder, in 4 h 40 min. Its sign-off gave **SIGNOFF FAIL** with the pending
-list of r23, whose rows then had nothing left failing, and on one new item:
-setup at SS, -2.5 ps on 1 of 18,574 endpoints (`pt_in_valid` to a copy of
-the pass-through data gate's enable; TT +138.8 ps, FF +198.7 ps). With the
-pending list of commit e3ac879, which lists that miss with its figure and
-cause and keeps clock layers, the sign-off command run again on the same
-build gave **SIGNOFF OPEN** (27 passed; open: slack).
+folder, in 4 h 40 min. It met every target that r23 missed: die area
+35,509.8 um2 (the outline fixed at RTL freeze), hold in both modes at SS,
+TT and FF (worst +8.3 ps at FF), `core_clk` port skew 24.1 ps against at
+most 45.45 ps, no pin over 90 ps at any corner, and the own clock slew and
+transition checks (0 of 12,349 clock tree pins over 60 ps, worst 53.6 ps
+at SS). It missed setup at SS by 2.5 ps on 1 of 18,574 endpoints
+(`pt_in_valid` to the enable of a copy of the pass-through data gate),
+**SIGNOFF FAIL**, and **SIGNOFF OPEN** with that miss pending.
 
-r24 meets every target that r23 missed: die area 35,509.8 um2 (the
-outline fixed at RTL freeze), hold in both modes at SS, TT and FF (worst
-+8.3 ps at FF), `core_clk` port skew 24.1 ps against at most 45.45 ps, no
-pin over 90 ps at any corner, and the own clock slew and transition checks
-(0 of 12,349 clock tree pins over 60 ps, worst 53.6 ps at SS). The clock
-tree stage no longer uses the tree builder's long-wire repair, the timing
-repairs after the tree leave every clock net and its driver as they are,
-and the repair sessions hold the scan inputs to chain heads in every clock
-domain. The setup miss is open: the flow's own last report had it at
--6.8 ps, and no ECO for it has been written.
+The flow now ends its chain on the routed tile with a closing stage
+(`make close`, specification section 10): a clock gate whose enable misses
+setup takes the next faster threshold view, and the paths that its earlier
+gated clock shortens take SLVT views, with no wire touched. Run r24b
+(`runs/r24b_closing_stage.rst`) ran that stage, the final stage and the
+sign-off on r24's databases: two gates went from RVT to LVT and 16 cells
+to SLVT, and the sign-off gave **SIGNOFF PASS** with 29 checks (setup
++14.3 ps at SS, +149.2 at TT, +203.6 at FF; hold +22.0 / +16.9 / +8.3 ps;
+`fabric_clk` port skew 24.6 ps against 50). r24b is not a clean-checkout
+run.
 
-The own checks of r24 pass except clock layers: 42 of 701 clock nets above
+The own checks of r24 and r24b pass except clock layers: 42 of 701 clock nets above
 the leaves have wire below M6 away from their pins, where the requirement
 puts them on M6 and M7 only (r23: 51 of 681). Four approaches have not
 closed it (the clock layer range of the global route, the designed upper
@@ -59,7 +60,7 @@ The table gives each target with its figure from the sign-off of r24
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup at SS, func (OCV, aging, uncertainty) | met | **missed**: -2.5 ps, 1 of 18,574 endpoints (`pt_in_valid` to the pass-through data gate copy `u_cell_clone_2_split_49`); TT +138.8 ps, FF +198.7 ps | r24 |
+| setup at SS, func (OCV, aging, uncertainty) | met | +14.3 ps SS, +149.2 ps TT, +203.6 ps FF (r24 before the closing stage: -2.5 ps SS on `pt_in_valid` to a pass-through data gate copy) | r24b |
 | hold, func | met | +22.0 ps SS, +16.9 ps TT, +8.3 ps FF | r24 |
 | hold, shift | met | +22.0 ps SS, +16.9 ps TT, +8.3 ps FF | r24 |
 | setup, shift | met | +4,250.0 ps SS | r24 |
@@ -67,13 +68,13 @@ The table gives each target with its figure from the sign-off of r24
 | transition, clock buffer inputs | 90 ps | 0 over at SS, TT and FF | r24 |
 | transition, register clock pins | 60 ps | 0 over at TT, worst 24.0 ps | r24 |
 | clock tree pins (own check) | 60 ps | 0 of 12,349 over; worst 53.6 ps SS, 44.8 ps FF | r24 |
-| skew at port registers | 45.45 ps `core_clk`, 50 ps `fabric_clk` | `core_clk` 24.1 ps SS, 15.4 ps TT, 12.2 ps FF; `fabric_clk` 15.9 ps SS | r24 |
+| skew at port registers | 45.45 ps `core_clk`, 50 ps `fabric_clk` | `core_clk` 24.1 ps SS, 15.4 ps TT, 12.2 ps FF; `fabric_clk` 24.6 ps SS | r24b |
 | detailed-route violations | 0 | 0 after the second ECO round's route, which gives the final tile; DRC deck passes (the detailed-route stage and the first round's route stop after two router iterations, since the second round redraws the tile) | r24 |
 | signal routing layers | M1 to M7, M8 and M9 supply | routing check passes: no signal net above M7 | r24 |
 | clock nets above the leaves on M6 and M7 | only | **missed**: 42 of 701 nets have wire below M6 away from pins (own check) | r24 |
 | static IR drop | 3 % per rail | VDD 1.42 %, VSS 1.74 % | r24 |
 | power at the workload (estimate, SRAM at typical) | . | 70.6 mW | r24 |
-| SLVT share of cells | at most 28 % | 2.12 % (1,716 of 80,927) | r24 |
+| SLVT share of cells | at most 28 % | 2.14 % (1,732 of 80,927) | r24b |
 | outline | rectangle 1.4:1, long side east-west | die 222.53 x 159.57 um, core 220.37 x 157.41 um, 1.400:1 | r24 |
 | die area | at most 35,510 um2 | 35,509.8 um2 | r24 |
 | starting utilization | 52 % | 52.2 % in the outline fixed at RTL freeze | r24 |
@@ -85,14 +86,12 @@ The table gives each target with its figure from the sign-off of r24
 | equivalence, RTL match, structure, crossings, LVS, grid, macros | pass | pass | r24 |
 | hand-off views | build and agree | abstract matches the database; timing models within 5 ps of flat timing at 58 port checks per corner | r24 |
 
-Open: the setup miss of r24 at SS (-2.5 ps), which needs a scripted ECO
-on the routed database or a change to the `pt_in_valid` fan-out; clock
-layers; hold buffers beyond need, because the repair sessions load both
-corners and see more skew than the sign-off; the placement buffers that
-the timing-driven placement keeps. A whole run takes about 3 h 40 min to
-4 h 40 min on 14 threads. The picture shows the final tile of r24;
-`runs/r24_signoff_excerpt.txt` holds the sign-off's items and the own
-checks' summaries.
+Open: clock layers; hold buffers beyond need, because the repair sessions
+load both corners and see more skew than the sign-off; the placement
+buffers that the timing-driven placement keeps. A whole run takes about
+3 h 40 min to 4 h 40 min on 14 threads. The picture shows the final tile
+of r24, whose wires r24b keeps; `runs/r24_signoff_excerpt.txt` holds r24's
+sign-off items and the own checks' summaries.
 
 ## Release 1.0
 

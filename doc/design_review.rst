@@ -69,11 +69,11 @@ the verification plan.
 
 R12 is closed by the designed clock distribution of the clock-tree stage
 (run r17); in r23 three pins on a ``fabric_clk`` trunk that the
-distribution had not replaced failed, and r24, a clean-checkout run,
-passes. The fill that R13 names was not measured. R14 is closed by the
+distribution had not replaced failed, and r24 and r25, clean-checkout
+runs, pass. The fill that R13 names was not measured. R14 is closed by the
 second ECO round's sizing of slow port drivers, with the round's table
 extended to BUFx5 to BUFx12f and output port drivers sized from 77 ps;
-r22, r23 and r24 pass.
+r22, r23, r24 and r25 pass.
 
 2. Second review
 ================

@@ -48,6 +48,7 @@ and the router's violations in the DRC column.
    r23   1b4338a   clean clone, sign-off +10.4      0           -9.1    0           0     10,343
    r24   b4f40f0   clean clone, sign-off -2.5       -2.5        +8.3    0           0     10,357
    r24b  f859f03   close stage, sign-off +14.3      0           +8.3    0           0     10,357
+   r25   f859f03   clean clone, sign-off +14.3      0           +8.3    0           0     10,357
    ===== ========= ===================== ========== =========== ======= =========== ===== ============
 
 r11 ran the ECO stage on the tile of r10a. Its result is worse in setup and
@@ -189,3 +190,14 @@ of the paths that their earlier gated clock shortened SLVT views, with no
 wire touched. **SIGNOFF PASS** with 29 checks: setup +14.3 ps at SS, hold
 +8.3 ps at FF, ``fabric_clk`` port skew 24.6 ps. Every own check passes
 except clock layers (42 of 701 nets). It is not a clean-checkout run.
+
+r25 ran the whole ``make signoff`` of commit f859f03, with the closing
+stage at the end of the chain, from a fresh clone with an empty build
+folder (``r25_clean_checkout.rst``), in 4 h 01 min. Every database up to
+the second ECO round is byte for byte r24's, and the final database is
+r24b's. **SIGNOFF PASS** with 28 checks: setup +14.3 ps at SS, hold
++8.3 ps at FF, die area 35,509.8 um2, port skew 24.1 ps (``core_clk``) and
+24.6 ps (``fabric_clk``), no pin over 90 ps. Every own check passes except
+clock layers (42 of 701 nets), which stays pending. r25 is the decisive
+run of the current RTL and the first clean-checkout run of it that
+passed.

@@ -8,36 +8,38 @@ stage of the host data bus crosses the tile. It is one flat level on ASAP7,
 built for 1.1 GHz under the long-life set-up (6 % aging derate on 5 % OCV at
 the slow corner), with eight 256x128 SRAMs.
 
-![routed tile](runs/images/r24_final.png)
+![routed tile](runs/images/r25_final.png)
 
 ## Status
 
-The tile is **not signed off**. The RTL was mended after release 1.0
-(commit 1b4338a: a double `ECC_INJECT` with equal bit numbers now leaves
-the word clean). The last clean-checkout run of the current RTL, r24
-(`runs/r24_clean_checkout.rst`), was `make signoff THREADS=14
-SIGNOFF_FLAGS=--record` of b4f40f0 from a fresh clone with an empty build
-folder, in 4 h 40 min. It met every target that r23 missed: die area
-35,509.8 um2 (the outline fixed at RTL freeze), hold in both modes at SS,
-TT and FF (worst +8.3 ps at FF), `core_clk` port skew 24.1 ps against at
-most 45.45 ps, no pin over 90 ps at any corner, and the own clock slew and
-transition checks (0 of 12,349 clock tree pins over 60 ps, worst 53.6 ps
-at SS). It missed setup at SS by 2.5 ps on 1 of 18,574 endpoints
-(`pt_in_valid` to the enable of a copy of the pass-through data gate),
-**SIGNOFF FAIL**, and **SIGNOFF OPEN** with that miss pending.
+The sign-off command gives **SIGNOFF PASS** on run r25, the first of the
+current RTL from a clean checkout, but the tile is **not signed off**: the
+own clock layer check fails (42 of 701 clock nets above the leaves with
+wire below M6), and it stays on the pending list. The RTL was mended after
+release 1.0 (commit 1b4338a: a double `ECC_INJECT` with equal bit numbers
+now leaves the word clean). r25 (`runs/r25_clean_checkout.rst`) was `make
+signoff THREADS=14 SIGNOFF_FLAGS=--record` of f859f03 from a fresh clone
+with an empty build folder, in 4 h 01 min. Its sign-off gave **SIGNOFF
+PASS** with 28 checks and only the clock layer row on the pending list:
+setup +14.3 ps at SS, +149.2 ps at TT and +203.6 ps at FF; hold in both
+modes +22.0 / +16.9 / +8.3 ps; die area 35,509.8 um2 (the outline fixed
+at RTL freeze); port skew 24.1 ps for `core_clk` (at most 45.45) and
+24.6 ps for `fabric_clk` (at most 50); no pin over 90 ps at any corner;
+and the own clock slew and transition checks pass (0 of 12,349 clock tree
+pins over 60 ps, worst 53.6 ps at SS).
 
-The flow now ends its chain on the routed tile with a closing stage
-(`make close`, specification section 10): a clock gate whose enable misses
-setup takes the next faster threshold view, and the paths that its earlier
-gated clock shortens take SLVT views, with no wire touched. Run r24b
-(`runs/r24b_closing_stage.rst`) ran that stage, the final stage and the
-sign-off on r24's databases: two gates went from RVT to LVT and 16 cells
-to SLVT, and the sign-off gave **SIGNOFF PASS** with 29 checks (setup
-+14.3 ps at SS, +149.2 at TT, +203.6 at FF; hold +22.0 / +16.9 / +8.3 ps;
-`fabric_clk` port skew 24.6 ps against 50). r24b is not a clean-checkout
-run.
+Against r24, the run before it, the flow ends its chain on the routed
+tile with a closing stage (`make close`, specification section 10): a
+clock gate whose enable misses setup takes the next faster threshold view,
+and the paths that its earlier gated clock shortens take SLVT views, with
+no wire touched. In r25 it gave two pass-through data gate copies LVT
+views in place of RVT and 16 cells SLVT views, which closed r24's one miss
+(setup -2.5 ps at SS on `pt_in_valid` to a gate copy's enable). Every
+database of r25 up to the second ECO round is byte for byte r24's, and its
+final database is byte for byte that of r24b (`runs/r24b_closing_stage.rst`),
+the same stage run on r24's databases.
 
-The own checks of r24 and r24b pass except clock layers: 42 of 701 clock nets above
+The own checks of r25 pass except clock layers: 42 of 701 clock nets above
 the leaves have wire below M6 away from their pins, where the requirement
 puts them on M6 and M7 only (r23: 51 of 681). Four approaches have not
 closed it (the clock layer range of the global route, the designed upper
@@ -46,52 +48,47 @@ straps). What is left is nets whose pins lie a few microns apart, with no
 wire on M6 or M7 at all, and short pieces on M2 to M5 where the router
 changes track or leaves a pin; the count moves with the route alone.
 
-The last run that passed is r22 (`runs/r22_repair_order_and_route_stop.rst`),
-of the RTL before the mend and from r21's databases up to the global
-route: **SIGNOFF PASS** with 28 checks, clock layers its only failing own
-check.
-
 Every SRAM delay, power and drop figure rests on the kit's typical-only
 view with a 10 % derate, so all slack, power and drop figures are
 estimates.
 
-The table gives each target with its figure from the sign-off of r24
+The table gives each target with its figure from the sign-off of r25
 (final tile) unless another run is named.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup at SS, func (OCV, aging, uncertainty) | met | +14.3 ps SS, +149.2 ps TT, +203.6 ps FF (r24 before the closing stage: -2.5 ps SS on `pt_in_valid` to a pass-through data gate copy) | r24b |
-| hold, func | met | +22.0 ps SS, +16.9 ps TT, +8.3 ps FF | r24 |
-| hold, shift | met | +22.0 ps SS, +16.9 ps TT, +8.3 ps FF | r24 |
-| setup, shift | met | +4,250.0 ps SS | r24 |
-| transition, data | 90 ps | 0 of 239,824 pins over at SS and FF (own check); worst 87.9 ps at SS (sign-off) | r24 |
-| transition, clock buffer inputs | 90 ps | 0 over at SS, TT and FF | r24 |
-| transition, register clock pins | 60 ps | 0 over at TT, worst 24.0 ps | r24 |
-| clock tree pins (own check) | 60 ps | 0 of 12,349 over; worst 53.6 ps SS, 44.8 ps FF | r24 |
-| skew at port registers | 45.45 ps `core_clk`, 50 ps `fabric_clk` | `core_clk` 24.1 ps SS, 15.4 ps TT, 12.2 ps FF; `fabric_clk` 24.6 ps SS | r24b |
-| detailed-route violations | 0 | 0 after the second ECO round's route, which gives the final tile; DRC deck passes (the detailed-route stage and the first round's route stop after two router iterations, since the second round redraws the tile) | r24 |
-| signal routing layers | M1 to M7, M8 and M9 supply | routing check passes: no signal net above M7 | r24 |
-| clock nets above the leaves on M6 and M7 | only | **missed**: 42 of 701 nets have wire below M6 away from pins (own check) | r24 |
-| static IR drop | 3 % per rail | VDD 1.42 %, VSS 1.74 % | r24 |
-| power at the workload (estimate, SRAM at typical) | . | 70.6 mW | r24 |
-| SLVT share of cells | at most 28 % | 2.14 % (1,732 of 80,927) | r24b |
-| outline | rectangle 1.4:1, long side east-west | die 222.53 x 159.57 um, core 220.37 x 157.41 um, 1.400:1 | r24 |
-| die area | at most 35,510 um2 | 35,509.8 um2 | r24 |
-| starting utilization | 52 % | 52.2 % in the outline fixed at RTL freeze | r24 |
-| scan chains | 16, balanced within one flop | 16 of 543 or 544 flops; shift simulation passes through all 16 on the final netlist | r24 |
-| sustained update rate | 1,000 per 1,000 cycles | 1,000 (bench `test=workload`) | r24 |
-| placed instances | about 48,000, corrected to the measured size | 80,927 standard cells after routing; 52,650 instances in synthesis (specification, section 10, from r22) | r24 |
-| bench, coverage, mutants | pass; 90 %; 85 % and 70 % | 17 of 17 items; 99.1 % lines, 97.3 % branches; 29 of 30 mutants caught, both mutant items pass | r24 |
-| gate simulation | pass | 24 of 24 from four starts each | r24 |
-| equivalence, RTL match, structure, crossings, LVS, grid, macros | pass | pass | r24 |
-| hand-off views | build and agree | abstract matches the database; timing models within 5 ps of flat timing at 58 port checks per corner | r24 |
+| setup at SS, func (OCV, aging, uncertainty) | met | +14.3 ps SS, +149.2 ps TT, +203.6 ps FF | r25 |
+| hold, func | met | +22.0 ps SS, +16.9 ps TT, +8.3 ps FF | r25 |
+| hold, shift | met | +22.0 ps SS, +16.9 ps TT, +8.3 ps FF | r25 |
+| setup, shift | met | +4,250.0 ps SS | r25 |
+| transition, data | 90 ps | 0 of 239,824 pins over at SS and FF (own check); worst 87.9 ps at SS (sign-off) | r25 |
+| transition, clock buffer inputs | 90 ps | 0 over at SS, TT and FF | r25 |
+| transition, register clock pins | 60 ps | 0 over at TT, worst 24.0 ps | r25 |
+| clock tree pins (own check) | 60 ps | 0 of 12,349 over; worst 53.6 ps SS, 44.8 ps FF | r25 |
+| skew at port registers | 45.45 ps `core_clk`, 50 ps `fabric_clk` | `core_clk` 24.1 ps SS, 15.4 ps TT, 12.2 ps FF; `fabric_clk` 24.6 ps SS | r25 |
+| detailed-route violations | 0 | 0 after the second ECO round's route, which gives the final tile; DRC deck passes (the detailed-route stage and the first round's route stop after two router iterations, since the second round redraws the tile) | r25 |
+| signal routing layers | M1 to M7, M8 and M9 supply | routing check passes: no signal net above M7 | r25 |
+| clock nets above the leaves on M6 and M7 | only | **missed**: 42 of 701 nets have wire below M6 away from pins (own check) | r25 |
+| static IR drop | 3 % per rail | VDD 1.42 %, VSS 1.74 % | r25 |
+| power at the workload (estimate, SRAM at typical) | . | 70.6 mW | r25 |
+| SLVT share of cells | at most 28 % | 2.14 % (1,732 of 80,927) | r25 |
+| outline | rectangle 1.4:1, long side east-west | die 222.53 x 159.57 um, core 220.37 x 157.41 um, 1.400:1 | r25 |
+| die area | at most 35,510 um2 | 35,509.8 um2 | r25 |
+| starting utilization | 52 % | 52.2 % in the outline fixed at RTL freeze | r25 |
+| scan chains | 16, balanced within one flop | 16 of 543 or 544 flops; shift simulation passes through all 16 on the final netlist | r25 |
+| sustained update rate | 1,000 per 1,000 cycles | 1,000 (bench `test=workload`) | r25 |
+| placed instances | about 48,000, corrected to the measured size | 80,927 standard cells after routing; 52,650 instances in synthesis (specification, section 10, from r22) | r25 |
+| bench, coverage, mutants | pass; 90 %; 85 % and 70 % | 17 of 17 items; 99.1 % lines, 97.3 % branches; 29 of 30 mutants caught, both mutant items pass | r25 |
+| gate simulation | pass | 24 of 24 from four starts each | r25 |
+| equivalence, RTL match, structure, crossings, LVS, grid, macros | pass | pass | r25 |
+| hand-off views | build and agree | abstract matches the database; timing models within 5 ps of flat timing at 58 port checks per corner | r25 |
 
 Open: clock layers; hold buffers beyond need, because the repair sessions
 load both corners and see more skew than the sign-off; the placement
 buffers that the timing-driven placement keeps. A whole run takes about
-3 h 40 min to 4 h 40 min on 14 threads. The picture shows the final tile
-of r24, whose wires r24b keeps; `runs/r24_signoff_excerpt.txt` holds r24's
-sign-off items and the own checks' summaries.
+4 h on 14 threads. The picture shows the final tile of r25;
+`runs/r25_signoff_excerpt.txt` holds the sign-off's items and the own
+checks' summaries.
 
 ## Release 1.0
 
@@ -117,7 +114,7 @@ The views' own checks (timing models against flat timing at 58 port checks
 per corner, abstract against the database) pass on r19 and fail on their
 deliberate faults. Commits after b3443c4 change the clock-tree stage and
 the second ECO round (trial r19b), the repair sessions' reading order,
-the fixed outline and the held clock tree; runs r21 to r24 took them through the flow
+the fixed outline, the held clock tree and the closing stage; runs r21 to r25 took them through the flow
 (section Status), but the release views are those of r19. The release's
 RTL inverts one bit of the code word on a double `ECC_INJECT` with equal
 bit numbers, where the interface document asks for no change; 1b4338a
@@ -177,7 +174,7 @@ the placed database, and the floorplan check.
 | `make cell-classes`, `idle-cells`, `hold-paths`, `corner-derates` | reports on a finished build: instances and area by origin and stage, cells without function in the final tile, hold buffers by the path that they repair, and setup at SS by path class with the repair sessions' corners and reading order against the sign-off's (`REPORT_RESULTS` may name another build's results); `make cell-classes-bad` shows that the accounting stops on an instance of unknown origin |
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan` | floorplan and scan targets on the placed database |
-| `make signoff` | the flow to GDS, `signoff run signoff/fsa_tile.toml`, every own check and the hand-off views with their checks (4 h 40 min on 14 threads with `make signoff THREADS=14` in run r12, before the ECO stage joined the chain; in r14 the stages to GDS took 2 h 52 min on 14 threads on an otherwise quiet machine, ECO stage 52 minutes, and the sign-off 17 minutes; in r16 each ECO round's route took 57 minutes, and the sign-off 21; r18, from a fresh clone, took 5 h 14 min in all, with 62 minutes of detailed route, about 59 for each ECO route and 25 for the sign-off; r22 took 4 h 18 min from the detailed route on, with a detailed-route stage of 37 minutes and ECO routes of 82 and 96; r23, from a fresh clone, took 3 h 36 min in all, with a detailed-route stage of 27 minutes, ECO routes of 30 and 55 and a sign-off of 23; r24, from a fresh clone beside a CI rehearsal, took 4 h 40 min, with a detailed-route stage of 37 minutes, ECO routes of 42 and 73 and a sign-off of 31; `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`) |
+| `make signoff` | the flow to GDS, `signoff run signoff/fsa_tile.toml`, every own check and the hand-off views with their checks (4 h 40 min on 14 threads with `make signoff THREADS=14` in run r12, before the ECO stage joined the chain; in r14 the stages to GDS took 2 h 52 min on 14 threads on an otherwise quiet machine, ECO stage 52 minutes, and the sign-off 17 minutes; in r16 each ECO round's route took 57 minutes, and the sign-off 21; r18, from a fresh clone, took 5 h 14 min in all, with 62 minutes of detailed route, about 59 for each ECO route and 25 for the sign-off; r22 took 4 h 18 min from the detailed route on, with a detailed-route stage of 37 minutes and ECO routes of 82 and 96; r23, from a fresh clone, took 3 h 36 min in all, with a detailed-route stage of 27 minutes, ECO routes of 30 and 55 and a sign-off of 23; r24, from a fresh clone beside a CI rehearsal, took 4 h 40 min, with a detailed-route stage of 37 minutes, ECO routes of 42 and 73 and a sign-off of 31; r25, from a fresh clone, took 4 h 01 min, with a detailed-route stage of 29 minutes, ECO routes of 31 and 61, a closing stage of 2 and a sign-off of 26; `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`) |
 
 `build/` may be a link to a cache folder. Every result is rebuilt by `make`
 from committed files.
